@@ -19,6 +19,7 @@ help:
 	@echo "make final       final database, extracted parasitics and GDS"
 	@echo "make clock-report  insertion delay and skew per domain, corner and mode"
 	@echo "make hold-report   hold-buffer area by clock pair and mode on the routed database"
+	@echo "make loop-report   routed setup slack of the command-select loop at the slow corner, both modes"
 	@echo "make early       sign-off's early checks on the placed database"
 	@echo "make placed-logic  sign-off's structure, size and crossings checks on the placed database"
 	@echo "make check-place-timing  placed slack against the placement bars, and the select loop"
@@ -58,7 +59,7 @@ ci: function place early placed-logic check-floorplan check-place-timing
 
 # full sign-off from the final database, then the project's checks of the targets that the command does not
 # measure; every step runs, and any failure fails the whole
-SIGNOFF_STEPS = signoff-run scan-sim xcheck clock-report hold-report check-floorplan-final
+SIGNOFF_STEPS = signoff-run scan-sim xcheck clock-report hold-report loop-report check-floorplan-final
 
 signoff: final
 	@failed=""; \
@@ -76,6 +77,7 @@ check-floorplan-final: final
 		| tee build/check_floorplan_final.log
 
 include flow/flow.mk
+include flow/loop_report.mk
 include scripts/xcheck.mk
 include scripts/scan_shift.mk
 -include model/model.mk

@@ -421,11 +421,12 @@ Sizes
 ========================================  ===================================================
 figure                                    value
 ========================================  ===================================================
-cells without buffers and ties            46,413 at MERGE_DEPTH 2, 50,620 at 4
+cells without buffers and ties            46,427 at MERGE_DEPTH 2 (signoff-1), 50,620 at 4
 flops                                     7,863 at MERGE_DEPTH 2, 8,525 at 4
 SRAM area                                 770,133 um2
 starting utilization                      52%
 ========================================  ===================================================
 
-The cell count is far above the 30,000 of the requirements, because the design is register-heavy (the runs record lists the flops by unit).
-No cell was added or removed to approach it.
+The planned size is the first synthesis count, 46,427 cells without buffers and ties at MERGE_DEPTH 2, in place of the 30,000 cells that the requirements estimated.
+The design is register-heavy (the runs record lists the flops by unit), and no function was cut or padded to approach the estimate.
+The cells setting of the locked limits is the ceiling of sign-off's size check, which this count meets.

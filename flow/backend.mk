@@ -8,11 +8,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts_repair.tcl
 
 # repair after the tree
-# The command-select loop sets the worst ctl_clk path, and repairing every failing endpoint there made no
-# progress in over ten minutes, so setup repair covers the worst tenth of them.
+# Setup repair covers every failing endpoint. Slew and capacitance are repaired with margins of a fifth,
+# since the routed wires still come out above the estimates on some nets.
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
-export TNS_END_PERCENT = 10
+export TNS_END_PERCENT = 100
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_LAST_GASP = 1
 
 # global route
@@ -25,9 +27,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/route_prepare.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/route_repair.tcl
 
 # detailed route and fill
 # The router's rounds are capped, so that a run that does not converge ends with its violations reported.
 export DETAILED_ROUTE_END_ITERATION = 30
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -39,6 +39,7 @@ export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/floorplan_size.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_ROOT)/flow/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_ROOT)/flow/fastroute.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/flow/set_rc.tcl
 export TAPCELL_TCL = $(FLOW_ROOT)/flow/keepout.tcl
 export PDN_TCL = $(FLOW_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(FLOW_ROOT)/flow/check_floorplan_stage.tcl

@@ -99,45 +99,70 @@ foreach domain {ctl fab io} {
 }
 estimate_parasitics -placement
 
+# tree balance on the scan side
+# In shift every register runs on scan_clk through the tree of its domain, so the three trees must reach
+# their registers at one delay below scan_clk. The shallower trees get delay cells between scan_clk and
+# their mux, so that fab_clk and io_clk do not carry the depth of the ctl_clk tree in func.
 set means [register_means]
 set below [dict create]
 foreach domain {ctl fab io} {
   dict set below $domain [expr {[dict get $means ${domain}_clk] - [arrival_ns u_${domain}_clock_mux.u_mux/X]}]
 }
-set deepest [tcl::mathfunc::max {*}[dict values $below]]
+set_case_analysis 1 [get_ports test_mode]
+set shift_means [dict create]
+foreach domain {ctl fab io} {
+  dict set shift_means $domain [expr {[arrival_ns u_${domain}_clock_mux.u_mux/X] + [dict get $below $domain]}]
+}
+set latest [tcl::mathfunc::max {*}[dict values $shift_means]]
 foreach domain {ctl fab io} {
   set mux [$block findInst u_${domain}_clock_mux.u_mux]
   lassign [$mux getLocation] mux_x mux_y
-  set location [list [ord::dbu_to_microns $mux_x] [expr {[ord::dbu_to_microns $mux_y] + 4.0}]]
-  set missing [expr {$deepest - [dict get $below $domain]}]
+  set location [list [ord::dbu_to_microns $mux_x] [expr {[ord::dbu_to_microns $mux_y] - 4.0}]]
+  set missing [expr {$latest - [dict get $shift_means $domain]}]
   set added 0
-  while { $missing > 0.06 && $added < 12 } {
+  while { $missing > 0.05 && $added < 12 } {
     set cell [expr {$missing > 0.5 ? "sg13g2_dlygate4sd3_1" : $missing > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
-    set root [[[$mux findITerm X] getNet] getName]
-    set before [arrival_ns u_${domain}_clock_mux.u_mux/X]
-    insert_buffer -buffer_cell $cell -net $root -location $location \
-      -buffer_name ${domain}_tree_delay$added -net_name ${domain}_tree_delay_net$added
+    set scan_pin u_${domain}_clock_mux.u_mux/A1
+    set before [arrival_ns $scan_pin]
+    insert_buffer -buffer_cell $cell -net [get_name [get_nets -of_objects [get_pins $scan_pin]]] \
+      -load_pins [get_pins $scan_pin] -location $location \
+      -buffer_name ${domain}_scan_delay$added -net_name ${domain}_scan_delay_net$added
     estimate_parasitics -placement
-    set delay_cell ""
-    foreach iterm [[[$mux findITerm X] getNet] getITerms] {
-      if { [$iterm isInputSignal] } {
-        set delay_cell [[$iterm getInst] getName]
-      }
-    }
-    set after [arrival_ns $delay_cell/X]
-    set missing [expr {$missing - ($after - $before)}]
+    set missing [expr {$missing - ([arrival_ns $scan_pin] - $before)}]
     incr added
   }
-  utl::report [format "tree balance: %s %.3f ns below its mux, %d delay cells, %.3f ns left" $domain \
+  utl::report [format "scan balance: %s %.3f ns below its mux, %d delay cells, %.3f ns left" $domain \
     [dict get $below $domain] $added $missing]
 }
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 0 [get_ports test_mode]
 
 # sram clock taps
 # The tree builder puts the SRAM clock gates on a shallow tree of their own, so that the SRAM clock pins lead
-# the registers by far more than the skew limit. Each gate is moved onto the register tree net whose arrival
-# puts its SRAM clock pin about 0.3 ns ahead of the mean register arrival of its domain, which helps the read
-# path and the SRAM input hold.
-set lead 0.3
+# the registers by far more than the skew limit. Each gate is placed beside its SRAM clock pin, where its
+# drive of one cell holds the clock slew, and is moved onto the register tree net whose arrival puts the
+# SRAM clock pin at the mean register arrival of its domain.
+set lead 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach icg [$block getInsts] {
+  if { ![regexp {^u_[a-z]+_ram[0-9]\.u_(read|write)_gate\.u_icg$} [$icg getName]] } {
+    continue
+  }
+  foreach iterm [[[$icg findITerm GCLK] getNet] getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      set pin_box [$iterm getBBox]
+      set macro_box [[$iterm getInst] getBBox]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      if { [$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax] } {
+        set gate_y [expr {[$macro_box yMin] - 26 * $dbu}]
+      } else {
+        set gate_y [expr {[$macro_box yMax] + 21 * $dbu}]
+      }
+      $icg setLocation $pin_x $gate_y
+    }
+  }
+}
+estimate_parasitics -placement
 set means [register_means]
 
 set taps {}
@@ -202,7 +227,8 @@ foreach pass {1 2} {
         continue
       }
       set distance [expr {(abs($x - $icg_x) + abs($y - $icg_y)) / double([$block getDbUnitsPerMicron])}]
-      set cost [expr {abs($arrival - $target) + $distance / 3000.0}]
+      set late [expr {$arrival - $target}]
+      set cost [expr {($late > 0 ? 3.0 * $late : -$late) + $distance / 1000.0}]
       if { $cost < $best_cost } {
         set best_cost $cost
         set best $tap
@@ -220,6 +246,33 @@ foreach pass {1 2} {
       [$icg getName] [[lindex $best 0] getName] [lindex $best 2] $target $mean]
   }
   estimate_parasitics -placement
+}
+
+# A gate whose SRAM clock pin still arrives early gets delay cells beside it, ahead of its clock input. A
+# late tap costs three times an early one above, since only an early one can be mended so.
+foreach icg $gates {
+  set domain [get_name [lindex [get_property [get_pins [$icg getName]/CLK] clocks] 0]]
+  foreach iterm [[[$icg findITerm GCLK] getNet] getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      set sram_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  lassign [$icg getLocation] icg_x icg_y
+  set location [list [ord::dbu_to_microns $icg_x] [ord::dbu_to_microns [expr {$icg_y + 4 * $dbu}]]]
+  set added 0
+  set missing [expr {[dict get $means $domain] - [arrival_ns $sram_pin]}]
+  while { $missing > 0.06 && $added < 6 } {
+    set cell [expr {$missing > 0.5 ? "sg13g2_dlygate4sd3_1" : $missing > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+    insert_buffer -buffer_cell $cell -net [[[$icg findITerm CLK] getNet] getName] \
+      -load_pins [get_pins [$icg getName]/CLK] -location $location \
+      -buffer_name sram_clock_delay_${added}_[string map {. _} [$icg getName]] \
+      -net_name sram_clock_delay_net_${added}_[string map {. _} [$icg getName]]
+    estimate_parasitics -placement
+    set missing [expr {[dict get $means $domain] - [arrival_ns $sram_pin]}]
+    incr added
+  }
+  utl::report [format "sram clock pin %s: %.3f ns from the register mean, %d delay cells" $sram_pin \
+    [expr {-$missing}] $added]
 }
 
 # The SRAM gates' own tree is left without loads, and its buffers are removed from the leaves upward.
@@ -249,19 +302,42 @@ while { [llength $nets] > 0 } {
 
 # early sinks
 # The tree builder leaves the registers of one domain spread over about 0.7 ns at the slow corner, mostly
-# sinks hung on upper levels of the tree. Every sink more than 0.45 ns ahead of the latest register of its
-# clock gets a delay cell ahead of it, one cell for the early sinks of each net. An SRAM clock counts at
-# its macro pin and is delayed ahead of its clock gate. Shift is balanced after func, since scan_clk
-# reaches all three trees. A delay cell would drive its sinks with an edge too slow for the clock slew limit,
-# so every step is a sg13g2_buf_2, and a sink that needs more gets a chain of them over several passes.
-proc balance_early_sinks { mode spread } {
+# sinks hung on upper levels of the tree. Every register more than 0.45 ns ahead of the latest of its clock
+# gets a delay cell ahead of it. The early sinks of a net lie far apart, and one cell at their centroid drove
+# over 300 fF after routing, so they are grouped by location first and each group of 8 within 60 um gets its
+# own cell. A sink that needs more gets a chain of them over several passes. The SRAM clock pins are left
+# to their taps, and shift needs no balance of its own, since the trees are matched on the scan side.
+proc location_groups { members } {
+  set groups {}
+  set radius [expr {60 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach member $members {
+    lassign [[[lindex $member 1] getInst] getLocation] x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] group_x group_y group
+      if { [llength $group] < 8 && abs($x - $group_x) + abs($y - $group_y) < $radius } {
+        lset groups $index [list $group_x $group_y [concat $group [list $member]]]
+        set placed 1
+        break
+      }
+    }
+    if { !$placed } {
+      lappend groups [list $x $y [list $member]]
+    }
+  }
+  set result {}
+  foreach group $groups {
+    lappend result [lindex $group 2]
+  }
+  return $result
+}
+
+proc balance_early_sinks { spread } {
   for {set pass 1} {$pass <= 6} {incr pass} {
     set latest [dict create]
     set sinks {}
-    foreach pin [get_pins -hierarchical */*] {
-      set name [get_full_name $pin]
-      set is_sram [regexp {u_macro/[AB]_CLK$} $name]
-      if { !$is_sram && ![get_property $pin is_register_clock] } {
+    foreach pin [get_pins -hierarchical */CLK] {
+      if { ![get_property $pin is_register_clock] } {
         continue
       }
       set clocks [get_property $pin clocks]
@@ -270,18 +346,10 @@ proc balance_early_sinks { mode spread } {
       }
       set clock [get_name [lindex $clocks 0]]
       set arrival [expr {[get_property $pin arrival_max_rise] * $::to_ns}]
-      if { !$is_sram && (![dict exists $latest $clock] || $arrival > [dict get $latest $clock]) } {
+      if { ![dict exists $latest $clock] || $arrival > [dict get $latest $clock] } {
         dict set latest $clock $arrival
       }
-      set iterm [sta::sta_to_db_pin $pin]
-      if { $is_sram } {
-        foreach other [[$iterm getNet] getITerms] {
-          if { [$other isOutputSignal] } {
-            set iterm [[$other getInst] findITerm CLK]
-          }
-        }
-      }
-      lappend sinks [list $clock $arrival $iterm]
+      lappend sinks [list $clock $arrival [sta::sta_to_db_pin $pin]]
     }
     set early [dict create]
     foreach sink $sinks {
@@ -296,44 +364,56 @@ proc balance_early_sinks { mode spread } {
     }
     set added 0
     dict for {net_name members} $early {
-      set deficits {}
-      set pins {}
-      set sum_x 0
-      set sum_y 0
-      foreach member $members {
-        lassign $member deficit iterm
-        lappend deficits $deficit
-        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        lassign [[$iterm getInst] getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+      foreach group [location_groups $members] {
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach member $group {
+          set iterm [lindex $member 1]
+          lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          lassign [[$iterm getInst] getLocation] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $group]
+        set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins $pins -location $location \
+          -buffer_name clock_balance_${pass}_$added -net_name clock_balance_net_${pass}_$added
+        incr added
       }
-      set count [llength $members]
-      set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
-      insert_buffer -buffer_cell sg13g2_buf_2 -net $net_name -load_pins $pins -location $location \
-        -buffer_name clock_balance_${mode}_${pass}_$added -net_name clock_balance_net_${mode}_${pass}_$added
-      incr added
     }
     estimate_parasitics -placement
-    utl::report [format "clock balance %s pass %d: %d delay cells, latest %s" $mode $pass $added $latest]
+    utl::report [format "clock balance pass %d: %d delay cells, latest %s" $pass $added $latest]
   }
 }
 
 estimate_parasitics -placement
-balance_early_sinks func 0.45
-set_case_analysis 1 [get_ports test_mode]
-balance_early_sinks shift 0.45
-
+balance_early_sinks 0.45
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 
-# setup and hold repair, both corners
-repair_timing_helper
+# electrical repair
+# A net longer than 800 um gets a repeater, so that no flop or small buffer drives a net along a macro unbuffered.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length 800 -verbose
+
+# The repeaters and tree cells are legalized before timing repair, which would otherwise meet its margin
+# on overlapping cells and lose it in the legalization after (from +0.009 to -1.30 ns at the slow corner).
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
-check_placement -verbose
 estimate_parasitics -placement
+
+# setup and hold repair, every corner
+# Legalizing the repair's new cells moved some cells by over 100 um and took the slow corner from -0.11 to
+# -0.81 ns, so repair and legalization run twice more.
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing_helper
+  detailed_placement
+  estimate_parasitics -placement
+  utl::report [format "repair round %d: worst setup %.3f ns, hold %.3f ns" $round \
+    [expr {[sta::worst_slack_cmd max] * $::to_ns}] [expr {[sta::worst_slack_cmd min] * $::to_ns}]]
+}
+check_placement -verbose
 
 report_worst_slack -max
 report_worst_slack -min

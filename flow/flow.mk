@@ -10,10 +10,12 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/keady_dmc_flow.sdc \
 	flow/synth_canonicalize.tcl flow/clock_gate_cell.v flow/clock_mux_cell.v
 FLOORPLAN_INPUTS = flow/floorplan_size.tcl flow/floorplan.tcl flow/pins.tcl flow/make_tracks.tcl \
-	flow/fastroute.tcl flow/keepout.tcl flow/pdn.tcl flow/stage_checks.tcl flow/check_floorplan_stage.tcl
-PLACE_INPUTS = flow/scan_stitch.tcl flow/stage_checks.tcl flow/check_place_stage.tcl flow/place_repair.tcl
+	flow/fastroute.tcl flow/keepout.tcl flow/pdn.tcl flow/stage_checks.tcl flow/check_floorplan_stage.tcl \
+	flow/set_rc.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/stage_checks.tcl flow/check_place_stage.tcl flow/place_repair.tcl \
+	flow/backend.mk
 CTS_INPUTS = flow/backend.mk flow/cts_repair.tcl
-ROUTE_INPUTS = flow/backend.mk flow/route_prepare.tcl
+ROUTE_INPUTS = flow/backend.mk flow/route_prepare.tcl flow/route_repair.tcl
 FINAL_INPUTS = flow/backend.mk
 
 # A stage runs again only when the content of its inputs or of an earlier stage changes. Otherwise its

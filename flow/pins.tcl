@@ -62,7 +62,7 @@ for {set bit 0} {$bit < 40} {incr bit} {
   set lane [expr {$bit % 5}]
   lset lanes $lane [concat [lindex $lanes $lane] "dfi_wrdata_mask\[$bit\]"]
 }
-set command [concat ctl_clk ctl_rst_n [bus_bits dfi_address*] [bus_bits dfi_bank*] \
+set command [concat ctl_clk scan_clk ctl_rst_n [bus_bits dfi_address*] [bus_bits dfi_bank*] \
   [bus_bits dfi_ras_n*] [bus_bits dfi_cas_n*] [bus_bits dfi_we_n*] [bus_bits dfi_cs_n*] \
   [bus_bits dfi_cke*] [bus_bits dfi_odt*] [bus_bits dfi_reset_n*] [bus_bits dfi_wrdata_en*] \
   [bus_bits dfi_rddata_en*] [bus_bits dfi_rddata_valid*] [bus_bits dfi_init_*] [bus_bits dfi_ctrlupd_*] \
@@ -71,8 +71,9 @@ set south [concat [lindex $lanes 0] [lindex $lanes 1] $command [lindex $lanes 2]
 place_edge $south south $core_left $core_right
 
 # fabric, ahb, scan and test
+# scan_clk enters south beside ctl_clk, so that its trunk to the test muxes is no longer than the ctl_clk trunk.
 set north [concat [bus_bits ahb_*] [bus_bits fab_req_*] [bus_bits fab_wdata_*] \
-  fab_clk fab_rst_n scan_clk test_mode scan_en [bus_bits scan_in*] [bus_bits scan_out*] \
+  fab_clk fab_rst_n test_mode scan_en [bus_bits scan_in*] [bus_bits scan_out*] \
   [bus_bits fab_rdata_*] fab_irq]
 place_edge $north north $core_left $core_right
 

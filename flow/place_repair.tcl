@@ -1,6 +1,7 @@
 # setup repair at placement
 # Clocks are still ideal, so only setup is repaired here. Hold waits for the clock trees.
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 0 -setup_margin 0.05
 detailed_placement

@@ -5,7 +5,7 @@ read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $sram
 read_db $::env(FLOW_RESULTS)/3_place.odb
 read_sdc constraints/keady_dmc_$::env(FLOW_MODE).sdc
-source $platform/setRC.tcl
+source flow/set_rc.tcl
 estimate_parasitics -placement
 
 set groups [lsearch -all -inline -not -exact [sta::path_group_names] unconstrained]

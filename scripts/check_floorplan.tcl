@@ -182,8 +182,8 @@ foreach inst [$block getInsts] {
 # pin sides
 set die [$block getDieArea]
 set sides {
-  south {dfi_* ctl_clk ctl_rst_n}
   north {fab_* ahb_* scan_* test_mode}
+  south {dfi_* ctl_clk scan_clk ctl_rst_n}
   west {io_to_l2_in* l2_to_io_out* io_clk io_rst_n}
   east {io_to_l2_out* l2_to_io_in*}
 }
@@ -231,6 +231,17 @@ foreach bterm [$block getBTerms] {
   if { [[$box getTechLayer] getName] ni {Metal2 Metal3 Metal4 Metal5} } {
     fail "pin $name is not on Metal2 to Metal5"
   }
+}
+
+# scan_clk beside ctl_clk
+set clock_x {}
+foreach port {ctl_clk scan_clk} {
+  set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  lappend clock_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+set apart [expr {abs([lindex $clock_x 0] - [lindex $clock_x 1])}]
+if { $apart > 50 } {
+  fail [format "scan_clk stands %.1f um from ctl_clk, planned beside it" $apart]
 }
 
 # signal layers

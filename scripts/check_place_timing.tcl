@@ -15,7 +15,7 @@ read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $sram
 read_db $database
 read_sdc constraints/keady_dmc_func.sdc
-source $platform/setRC.tcl
+source flow/set_rc.tcl
 estimate_parasitics -placement
 
 set faults 0

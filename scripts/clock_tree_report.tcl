@@ -24,50 +24,17 @@ switch $corner {
 read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
 read_liberty ${sram}_$macro.lib
 read_db $database
-source $platform/setRC.tcl
+set rc_corner $corner
+source flow/set_rc.tcl
 read_sdc constraints/keady_dmc_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # parasitics
 # A routed database is extracted, and a placed one estimated, so that the tree can be judged at each stage.
 set block [ord::get_db_block]
-set routed 0
-foreach net [$block getNets] {
-  if { [$net getWire] ne "NULL" } {
-    set routed 1
-    break
-  }
-}
-if { $routed } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-
-  # The extractor keeps its result in the database, and the timer sees it only through a SPEF. Without
-  # it every wire would count as zero.
-  close [file tempfile spef .spef]
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
-  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-  foreach line [split $annotation "\n"] {
-    set name [string trim $line]
-    if { $name eq "" || [string match Found* $name] } {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if { [llength $pin] > 0 } {
-      set net [get_nets -quiet -of_objects $pin]
-    } elseif { [llength [get_ports -quiet $name]] > 0 } {
-      set net [get_nets -quiet $name]
-    } else {
-      puts "FAIL: unannotated driver $name is not a pin or port"
-      exit 1
-    }
-    if { [llength $net] > 0 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 } {
-      puts "FAIL: the net of $name has loads but no parasitics"
-      exit 1
-    }
-  }
+source scripts/routed_parasitics.tcl
+if { [is_routed] } {
+  extract_routed
 } else {
   estimate_parasitics -placement
 }

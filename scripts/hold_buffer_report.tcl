@@ -12,17 +12,12 @@ read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 read_db $database
 read_sdc constraints/keady_dmc_$mode.sdc
-source $platform/setRC.tcl
+set rc_corner fast
+source flow/set_rc.tcl
 
 set block [ord::get_db_block]
-set routed 0
-foreach net [$block getNets] {
-  if { [$net getWire] ne "NULL" } {
-    set routed 1
-    break
-  }
-}
-if { !$routed } {
+source scripts/routed_parasitics.tcl
+if { ![is_routed] } {
   puts "FAIL: $database is not routed, and the budget is judged on the routed design"
   exit 1
 }

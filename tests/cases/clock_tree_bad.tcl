@@ -14,11 +14,27 @@ if { $victim eq "NULL" } {
   }
 }
 lassign [$victim getLocation] x y
+set nets [list [[$victim findITerm CLK] getNet]]
 for {set index 0} {$index < 3} {incr index} {
   set net [[$victim findITerm CLK] getNet]
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [$net getName] -load_pins [get_pins [$victim getName]/CLK] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_case_$index \
     -net_name clock_case_net_$index
+  lappend nets [[$victim findITerm CLK] getNet]
+}
+
+# wires
+# On a routed database the new nets are drawn, so that the report reaches its skew check.
+set routed 0
+foreach net [$block getNets] {
+  if { [$net getWire] ne "NULL" } {
+    set routed 1
+    break
+  }
+}
+if { $routed } {
+  source tests/cases/case_wires.tcl
+  draw_case_wires $nets
 }
 puts "clock_tree_bad: [$victim getName] delayed by three cells"
 write_db $::env(CASE_DATABASE)
