@@ -399,17 +399,38 @@ TopMetal2 is left to the chip.
 Clocks and scan
 ---------------
 
-ctl_clk and fab_clk run from a strong buffer beside their pins to their test muxes, and io_clk through the repeaters that repair places on its 1,300 um trunk from the west edge. Each test mux is a single sg13g2_mux2_2 that synthesis keeps whole.
-The three muxes stand side by side at the die center in the read channel, where scan_clk arrives from its north pin through one buffer beside that pin.
+ctl_clk and fab_clk run from a sg13g2_buf_16 beside their pins to their test muxes, and io_clk through the repeaters that repair places on its 1,300 um trunk from the west edge.
+scan_clk enters on the south edge beside ctl_clk and also starts with one buffer beside its pin, so that its trunk to the muxes is no longer than that of ctl_clk.
+Each test mux is a single sg13g2_mux2_2 that synthesis keeps whole, and the three muxes stand side by side at the die center in the read channel.
 A sg13g2_buf_16 beside each mux drives its tree.
-The tree builder builds each tree below its mux with leaf clusters of 8 sinks at most, because of the kit's fanout limit of 8, and with buffers up to 500 um apart.
-The shallower trees then get delay cells between their mux and its driver, so that the three trees reach their registers at one mean delay below the muxes, and in shift mode scan_clk reaches every flop as one tree.
+The tree builder builds each tree below its mux from the slow library, with leaf clusters of 8 sinks at most, because of the kit's fanout limit of 8, and with buffers up to 500 um apart (300 um gave a later tree).
 
-Each SRAM clock gate is moved onto the register-tree net whose arrival puts its SRAM clock pin nearest 0.3 ns ahead of the mean register arrival of its domain, on a net that drives fewer than 8 pins.
-Every register or SRAM clock pin more than 0.45 ns ahead of the latest register of its clock then gets a chain of sg13g2_buf_2 cells ahead of it, first in func and then in shift.
-That bounds the skew of the tree as built, but it also lifts the early SRAM pins, so with the latest register about 0.4 ns after the mean an SRAM pin can lead the mean by at most about 0.05 ns at the slow corner.
-The targets are 2.7 ns of insertion and 0.6 ns of skew per domain in both modes, SRAM clock pins included, measured by ``scripts/clock_tree_report.tcl`` at every corner on extracted parasitics.
-The tree's root nets get the tree builder's non-default rule, but it is taken off before global routing, because the router disabled it net by net and restarted its congestion iterations for each (GRT-0273).
+The trees are planned from the delay budget below, at the slow corner on global-route parasitics, so that routing leaves margin against the targets of 2.7 ns of insertion and 0.6 ns of skew.
+The shift path is scan_clk's trunk, the delay cells on its side of the mux, the mux and the tree.
+
+==========================================  ==========  ==========  ==========  ==================
+part                                        ctl_clk     fab_clk     io_clk      scan_clk in shift
+==========================================  ==========  ==========  ==========  ==================
+trunk from the pin to the mux               0.20 ns     0.20 ns     0.55 ns     0.36 ns
+delay cells on the scan_clk side            \           \           \           to the ctl_clk tree
+test mux                                    0.40 ns     0.40 ns     0.35 ns     0.40 ns
+tree driver and first split                 0.25 ns     0.25 ns     0.15 ns     as its domain
+tree levels to the leaf buffer              1.30 ns     1.10 ns     0.80 ns     as its domain
+late half of the register spread            0.15 ns     0.15 ns     0.05 ns     0.15 ns
+planned insertion                           2.30 ns     2.10 ns     1.90 ns     2.50 ns at most
+planned skew, SRAM clock pins included      0.45 ns     0.45 ns     0.20 ns     0.45 ns
+==========================================  ==========  ==========  ==========  ==================
+
+fab_clk and io_clk are matched to ctl_clk in shift by delay cells between scan_clk and their muxes, so that their functional trees do not carry the depth of the ctl_clk tree.
+Each SRAM clock gate (sg13g2_slgcp_1, drive 1) is placed within about 30 um of its SRAM clock pin and drives nothing else, because the cell reaches 150 ps of slew at about 21 fF at the slow corner.
+It is then moved onto the register-tree net whose arrival puts its SRAM clock pin at the mean register arrival of its domain, on a net that drives fewer than 8 pins, and a gate whose pin still arrives more than 0.06 ns early gets delay cells ahead of its clock input.
+A late tap is weighed three times an early one, since only an early one can be mended so, and distance costs 1 ns per mm.
+Every register more than 0.45 ns ahead of the latest register of its clock then gets a sg13g2_buf_4 ahead of it, in groups of up to 8 registers within 60 um, since one cell at the centroid of sinks far apart drove over 300 fF after routing.
+The targets are measured by ``scripts/clock_tree_report.tcl`` at every corner and in both modes on extracted parasitics.
+
+Clock nets are routed on the default rule.
+A trial with a double-width, double-spacing rule on the trunks and upper tree levels (1,480 nets) ended global routing with 2 overflows on Metal5, where the io bus runs over the macro rows, and the router took the rule off the 6 nets that crossed the overflowed region (GRT-0273), the io_clk trunk among them, restarting its iterations for each.
+The rule is therefore taken off before global routing.
 
 Every flop is replaced by its scan twin after the floorplan, and the flops are stitched by location into 16 chains on scan_clk in the global-placement step: 12 in the ctl_clk domain, 3 in fab_clk and 1 in io_clk, so that no chain crosses trees.
 No chain ends on the first stage of a synchronizer (``release_stage1`` or ``sync_stages[0]``).

@@ -42,9 +42,9 @@ proc register_means { } {
 
 # clock trunks
 # The tree builder puts the scan_clk buffers at the die center, so the port's own driver pulls the whole
-# trunk from the north edge, and two levels of buffers follow. That cost 0.36 ns of shift insertion. The
-# first buffer is moved beside the pin and the second level is removed. ctl_clk and fab_clk also get a
-# buffer beside their pins, so that no clock port drives the long trunk itself.
+# trunk from its pin, and two levels of buffers follow. That cost 0.36 ns of shift insertion. The
+# first buffer is moved beside the pin and the second level is removed. The other clocks also get a buffer
+# beside their pins, so that no clock port drives the long trunk itself.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set scan_net [[$block findBTerm scan_clk] getNet]
@@ -68,7 +68,7 @@ foreach iterm [$root_net getITerms] {
   odb::dbNet_destroy $stage_net
 }
 estimate_parasitics -placement
-foreach port {scan_clk ctl_clk fab_clk} {
+foreach port {scan_clk ctl_clk fab_clk io_clk} {
   set bterm [$block findBTerm $port]
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 20000)}]
@@ -78,8 +78,8 @@ foreach port {scan_clk ctl_clk fab_clk} {
     continue
   }
   set loads [[$bterm getNet] getITerms]
-  if { [llength $loads] != 1 || ![string match *_clock_mux.u_mux [[[lindex $loads 0] getInst] getName]] } {
-    utl::error FLW 944 "$port drives more than its test mux"
+  if { [llength $loads] != 1 || ![regexp {_clock_mux\.u_mux$|^wire[0-9]+$} [[[lindex $loads 0] getInst] getName]] } {
+    utl::error FLW 944 "$port drives more than its test mux or trunk repeater"
   }
   insert_buffer -buffer_cell sg13g2_buf_16 -net $port -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name ${port}_trunk -net_name ${port}_trunk_net
@@ -98,6 +98,98 @@ foreach domain {ctl fab io} {
     -buffer_name ${domain}_tree_driver -net_name ${domain}_tree_driver_net
 }
 estimate_parasitics -placement
+
+# slow tree nets
+# The tree builder hangs leaf buffers up to 1 mm apart on one net where registers line a macro row, and their
+# inputs saw about 0.3 ns of slew at the typical corner. Such a net's far loads are grouped by location, and
+# each group more than 150 um from the driver gets a strong buffer of its own. A trunk with one load gets a
+# buffer halfway.
+proc location_groups { members radius_um } {
+  set groups {}
+  set radius [expr {$radius_um * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach member $members {
+    lassign [[[lindex $member 1] getInst] getLocation] x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] group_x group_y group
+      if { [llength $group] < 8 && abs($x - $group_x) + abs($y - $group_y) < $radius } {
+        lset groups $index [list $group_x $group_y [concat $group [list $member]]]
+        set placed 1
+        break
+      }
+    }
+    if { !$placed } {
+      lappend groups [list $x $y [list $member]]
+    }
+  }
+  set result {}
+  foreach group $groups {
+    lappend result [lindex $group 2]
+  }
+  return $result
+}
+
+set split 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [[[$iterm getInst] getMaster] isBlock] == 0 } {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "" || [llength $loads] == 0 || [[[$driver getInst] getMaster] getName] ne "sg13g2_buf_16" } {
+    continue
+  }
+  set worst 0.0
+  foreach iterm $loads {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise] * $::to_ns)}]
+  }
+  if { $worst < 0.2 } {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  if { [llength $loads] == 1 } {
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
+      -location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]] \
+      -buffer_name clock_split_$split -net_name clock_split_net_$split
+    incr split
+    continue
+  }
+  set far {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) > 150 * [$block getDbUnitsPerMicron] } {
+      lappend far [list 0 $iterm]
+    }
+  }
+  foreach group [location_groups $far 150] {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach member $group {
+      set iterm [lindex $member 1]
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $group]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins $pins \
+      -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+      -buffer_name clock_split_$split -net_name clock_split_net_$split
+    incr split
+  }
+}
+estimate_parasitics -placement
+utl::report "slow tree nets: $split buffers"
 
 # tree balance on the scan side
 # In shift every register runs on scan_clk through the tree of its domain, so the three trees must reach
@@ -307,31 +399,6 @@ while { [llength $nets] > 0 } {
 # over 300 fF after routing, so they are grouped by location first and each group of 8 within 60 um gets its
 # own cell. A sink that needs more gets a chain of them over several passes. The SRAM clock pins are left
 # to their taps, and shift needs no balance of its own, since the trees are matched on the scan side.
-proc location_groups { members } {
-  set groups {}
-  set radius [expr {60 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  foreach member $members {
-    lassign [[[lindex $member 1] getInst] getLocation] x y
-    set placed 0
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-      lassign [lindex $groups $index] group_x group_y group
-      if { [llength $group] < 8 && abs($x - $group_x) + abs($y - $group_y) < $radius } {
-        lset groups $index [list $group_x $group_y [concat $group [list $member]]]
-        set placed 1
-        break
-      }
-    }
-    if { !$placed } {
-      lappend groups [list $x $y [list $member]]
-    }
-  }
-  set result {}
-  foreach group $groups {
-    lappend result [lindex $group 2]
-  }
-  return $result
-}
-
 proc balance_early_sinks { spread } {
   for {set pass 1} {$pass <= 6} {incr pass} {
     set latest [dict create]
@@ -364,7 +431,7 @@ proc balance_early_sinks { spread } {
     }
     set added 0
     dict for {net_name members} $early {
-      foreach group [location_groups $members] {
+      foreach group [location_groups $members 60] {
         set pins {}
         set sum_x 0
         set sum_y 0

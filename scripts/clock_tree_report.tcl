@@ -141,6 +141,27 @@ dict for {group members} $groups {
   }
 }
 
+# tree pin slew
+# Every pin of the clock network is planned at about 130 ps at the typical corner, which keeps the register
+# clock pins under the specification's 150 ps. It is reported here; the register pins are judged by sign-off.
+set slews {}
+foreach pin [get_pins -hierarchical */*] {
+  if { [llength [get_property $pin clocks]] == 0 || [get_property $pin direction] ne "input" } {
+    continue
+  }
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) * $to_ns}]
+  lappend slews [list $slew [get_full_name $pin]]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+set over 0
+foreach entry $slews {
+  if { [lindex $entry 0] > 0.13 } {
+    incr over
+  }
+}
+puts [format "%-6s %-5s tree pins %d  slew worst %.3f ns at %s  %d over 0.130 ns" $mode $corner \
+  [llength $slews] [lindex $slews 0 0] [lindex $slews 0 1] $over]
+
 if { $faults > 0 } {
   puts "clock_tree_report: $faults faults in $database ($mode, $corner)"
   exit 1
