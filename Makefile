@@ -17,6 +17,7 @@ help:
 	@echo "make cts         clock trees, with setup and hold repair after them"
 	@echo "make route       global and detailed routing with antenna repair and fill cells"
 	@echo "make final       final database, extracted parasitics and GDS"
+	@echo "make handoff     GDS, LEF, Liberty, netlists, SPEF and SDC for the chip in build/handoff, each read back"
 	@echo "make clock-report  insertion delay and skew per domain, corner and mode"
 	@echo "make hold-report   hold-buffer area by clock pair and mode on the routed database"
 	@echo "make loop-report   routed setup slack of the command-select loop at the slow corner, both modes"
@@ -78,6 +79,7 @@ check-floorplan-final: final
 
 include flow/flow.mk
 include flow/loop_report.mk
+include flow/handoff.mk
 include scripts/xcheck.mk
 include scripts/scan_shift.mk
 -include model/model.mk
