@@ -478,7 +478,7 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_placement
   estimate_parasitics -placement
   utl::report [format "repair round %d: worst setup %.3f ns, hold %.3f ns" $round \
-    [expr {[sta::worst_slack_cmd max] * $::to_ns}] [expr {[sta::worst_slack_cmd min] * $::to_ns}]]
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 }
 check_placement -verbose
 

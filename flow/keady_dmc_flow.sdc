@@ -25,6 +25,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports -filter "direction == output" {fab_* ahb_* io_to_l2_* l2_to_io_*}]
 
+# signal slew
+# Under the kit's limit of 2.5 ns, repair left single-drive gates on long wires with up to 1.7 ns of slew at
+# the slow corner, which setup repair did not mend: the command-select loop stayed 1.08 ns short at placement.
+# Repair holds every net to 0.75 ns here, which brought the loop to +0.02 ns there.
+set_max_transition 0.75 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # dfi

@@ -3,7 +3,7 @@
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 0 -setup_margin 0.05
+repair_timing -setup -repair_tns 100 -setup_margin 0.05
 detailed_placement
 check_placement
 estimate_parasitics -placement

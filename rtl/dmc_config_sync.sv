@@ -39,13 +39,15 @@ module dmc_config_sync (
     end
   end
 
+  // The request toggle is cleared while the link is held, since the ctl side's acknowledge is cleared by its
+  // own reset, and a request left at 1 would apply the copy sent before that reset.
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
       config_request <= 1'b0;
       config_wanted  <= 1'b1;
       config_busy    <= 1'b1;
     end else begin
-      config_request <= config_request ^ config_start;
+      config_request <= !fab_link_hold & (config_request ^ config_start);
       config_wanted  <= (config_wanted & !config_start) | config_write | fab_link_hold;
       config_busy    <= (config_wanted & !config_start) | config_write | fab_link_hold |
                         ((config_request ^ config_start) != config_acknowledge_fab);

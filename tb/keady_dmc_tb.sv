@@ -17,6 +17,8 @@ module keady_dmc_tb;
   localparam logic [11:0] INT_ENABLE = 12'h030;
 
   localparam int POOL = 512;
+  localparam realtime CTL_PERIOD = 7.5;
+  localparam realtime FAB_PERIOD = 10.0;
   localparam int WATCHDOG_NS = 3_000_000;
 
   // a read cut off by a ctl reset may still be answered, but only within this many fab_clk cycles of the fourth edge
@@ -37,7 +39,7 @@ module keady_dmc_tb;
   initial begin
     #0.3;
     while (!test_mode) begin
-      #3.75;
+      #(CTL_PERIOD / 2);
       ctl_clk_pin = ~ctl_clk_pin;
       ctl_clk = ctl_clk_pin;
     end
@@ -46,7 +48,7 @@ module keady_dmc_tb;
   initial begin
     #1.1;
     while (!test_mode) begin
-      #5.0;
+      #(FAB_PERIOD / 2);
       fab_clk_pin = ~fab_clk_pin;
       fab_clk = fab_clk_pin;
     end
@@ -309,8 +311,6 @@ module keady_dmc_tb;
 
   longint ctl_cycle = 0;
   longint fab_cycle = 0;
-  realtime ctl_time [4096];
-  realtime fab_time [4096];
 
   int ctl_reset_edges = 0;
   longint cut_off_deadline = 0;
@@ -340,7 +340,8 @@ module keady_dmc_tb;
   logic [25:0] probe_line = '0;
   longint probe_publish_fab = 0;
   longint probe_head_ctl = 0;
-  longint probe_capture_ctl = 0;
+  realtime probe_capture_time = 0;
+  logic [3:0] probe_capture_phases = '0;
   longint last_refresh_cycle = -1000;
   int worst_head_to_command = -100;
   int worst_rddata_to_return = -100;
@@ -372,7 +373,6 @@ module keady_dmc_tb;
 
   always @(posedge fab_clk) begin
     fab_cycle++;
-    fab_time[fab_cycle % 4096] = $realtime;
 
     if (!ctl_rst_n)
       ctl_reset_edges++;
@@ -542,7 +542,6 @@ module keady_dmc_tb;
 
   always @(posedge ctl_clk) begin
     ctl_cycle++;
-    ctl_time[ctl_cycle % 4096] = $realtime;
     if (!test_mode && scan_out != 0)
       fail("scan_out not 0 in functional mode");
 
@@ -606,25 +605,32 @@ module keady_dmc_tb;
       probe_stage = probe_write ? 5 : 3;
     end
     else if (probe_stage == 3 && dfi_rddata_valid != 0) begin
-      probe_capture_ctl = ctl_cycle;
+      probe_capture_time = $realtime;
+      probe_capture_phases = dfi_rddata_valid;
       probe_stage = 4;
     end
   endtask
 
+  // The read figure counts ctl_clk edges from the capture of the first valid read phase to the return SRAM write W,
+  // which is placed from the ports by the crossing depths of the interface's latency section.
   task automatic finish_return_probe();
-    longint sync_edge;
     realtime sync_time;
-    longint last_ctl;
-    int cycles;
-    sync_edge = fab_cycle - 7;
-    sync_time = fab_time[sync_edge % 4096];
-    last_ctl = ctl_cycle;
-    while (ctl_time[last_ctl % 4096] >= sync_time)
-      last_ctl--;
-    cycles = int'(last_ctl - 2 - probe_capture_ctl);
-    $display("rddata to return %0d cycles", cycles);
-    if (cycles > worst_rddata_to_return)
-      worst_rddata_to_return = cycles;
+    int first_edge;
+    int last_edge;
+
+    // fab_rdata_valid is first seen on edge S + 7, and W + 2 is the last ctl_clk edge ahead of S
+    sync_time = $realtime - 7 * FAB_PERIOD;
+    last_edge = int'($floor((sync_time - probe_capture_time) / CTL_PERIOD));
+    first_edge = int'($floor((sync_time - FAB_PERIOD - probe_capture_time) / CTL_PERIOD)) + 1;
+
+    // with two ctl_clk edges after S - 1, either can be W + 2, so the sample is left out
+    if (first_edge != last_edge)
+      $display("rddata to return sample skipped, two ctl_clk edges between S - 1 and S");
+    else begin
+      $display("rddata to return %0d cycles (first phases %b)", last_edge - 2, probe_capture_phases);
+      if (last_edge - 2 > worst_rddata_to_return)
+        worst_rddata_to_return = last_edge - 2;
+    end
     probe_stage = 5;
   endtask
 
@@ -919,10 +925,14 @@ module keady_dmc_tb;
       "ecc": test_ecc();
       "refresh": test_refresh();
       "regs": test_regs();
-      "resets_ctl": test_resets_ctl();
+      "resets_ctl": begin
+        test_resets_ctl();
+        test_start_reset();
+      end
       "resets_fab": test_resets_fab();
       "resets_all": test_resets_all();
       "testmode": test_testmode();
+      "start_reset": test_start_reset();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -983,8 +993,10 @@ module keady_dmc_tb;
     start_controller(TIMING0_RESET, TIMING1_RESET, {2'b00, 14'd16000, 7'd0, 9'd139}, SCRUB_RESET, 0);
     wait_initialized();
     repeat (200) @(posedge ctl_clk);
-    // fab_clk and ctl_clk phases repeat every 30 ns, so each probe kind is tried at all three
+    // fab_clk and ctl_clk phases repeat every 30 ns, so each probe kind is tried at all three, and tphy_rdlat
+    // steps by one phase every 12 probes so that read bursts start in each phase of a cycle
     for (int i = 0; i < 48; i++) begin
+      phy.read_latency = 11 + i / 12;
       repeat (i % 3) @(posedge fab_clk);
       probe(pool[i % 16], (i / 3) % 4, (i / 6) % 2 == 0);
     end
@@ -1362,6 +1374,7 @@ module keady_dmc_tb;
       read_line_of(pool[120 + i], i % 4);
     wait_drained(6000);
     expect_error_counts("uncorrectable and clean lines in alternation");
+    logged_lines_counted();
 
     register_write(ERR_COUNT, 32'h1234_5678);
     wait_error_snapshot();
@@ -1376,6 +1389,39 @@ module keady_dmc_tb;
     join
     wait_drained(20000);
     expect_error_counts("errors under random traffic");
+  endtask
+
+  // ERR_ADDR and the counts come from one snapshot, so a read of ERR_COUNT right after ERR_ADDR shows a new
+  // line already counts that line
+  task automatic logged_lines_counted();
+    for (int i = 0; i < 6; i++) begin
+      logic [25:0] line;
+      logic [31:0] previous;
+      logic [31:0] logged;
+      logic [31:0] data;
+      int polls;
+      line = pool[140 + i];
+      write_line_of(line, i % 4, random_line(), 32'hffff_ffff);
+      wait_drained(4000);
+      wait_error_snapshot();
+      register_read(ERR_COUNT, previous);
+      inject_error(line, i, 40'h00_0000_0005 << (3 * i));
+      read_line_of(line, i % 4);
+      logged = {1'b0, line, 3'b000, 2'd1};
+      polls = 0;
+      register_read(ERR_ADDR, data);
+      while (data != logged && polls < 100) begin
+        register_read(ERR_ADDR, data);
+        polls++;
+      end
+      register_read(ERR_COUNT, data);
+      if (polls == 100)
+        fail($sformatf("ERR_ADDR never showed line 0x%07h", line));
+      else if (data[31:16] != previous[31:16] + 16'd1 || data[15:0] != previous[15:0])
+        fail($sformatf("ERR_COUNT reads 0x%08h right after ERR_ADDR showed line 0x%07h, expected 0x%08h",
+                       data, line, previous + 32'h0001_0000));
+      wait_drained(4000);
+    end
   endtask
 
   task automatic random_errors(int count);
@@ -1795,6 +1841,36 @@ module keady_dmc_tb;
     repeat (16 * 1040 / 4) @(posedge ctl_clk);
   endtask
 
+  // START cleared while ctl_rst_n is low: the copy sent after the reset has START at 0, so initialization must
+  // not run again. Each round sends one more copy, so that the request toggle is tried at both levels.
+  task automatic test_start_reset();
+    start_controller(TIMING0_RESET, TIMING1_RESET, TIMING2_RESET, SCRUB_RESET, 0);
+    wait_initialized();
+    for (int round = 0; round < 4; round++) begin
+      bit started;
+      register_write(TIMING1, TIMING1_RESET);
+      wait_config();
+      #3.3ns;
+      fork
+        reset_domains(1, 0, 0, 200);
+        begin
+          repeat (3) @(posedge fab_clk);
+          register_write(CTRL, 32'h0);
+        end
+      join
+      started = 0;
+      repeat (3000) begin
+        @(posedge ctl_clk);
+        if (dfi_init_start)
+          started = 1;
+      end
+      if (started)
+        fail($sformatf("DRAM initialization started in round %0d with CTRL.START cleared during the ctl reset", round));
+      register_write(CTRL, 32'h1);
+      wait_initialized();
+    end
+  endtask
+
   task automatic test_resets_fab();
     longint refreshes;
     start_controller(32'h8414_7F67, TIMING1_RESET, {2'b00, 14'd800, 7'd0, 9'd139}, SCRUB_RESET, 0);
@@ -1820,6 +1896,28 @@ module keady_dmc_tb;
     settle_after_reset(1, 0);
     stop_traffic();
     wait_drained(20000);
+    scrub_across_fab_reset();
+  endtask
+
+  // A scrub that falls due while fab_rst_n is low is chosen in the first cycle after the link hold. The lines
+  // scrubbed last are read after the reset, and each read waits for the scrub's merge entry to be released.
+  task automatic scrub_across_fab_reset();
+    logic [31:0] data;
+    for (int i = 0; i < 4; i++) begin
+      register_write(SCRUB, 32'd1);
+      register_write(CTRL, 32'h3);
+      wait_config();
+      repeat ($urandom_range(20, 60)) @(posedge fab_clk);
+      #3.3ns;
+      reset_domains(0, 1, 0, 100);
+      // no request is queued, so every ACT after the reset is a scrub's
+      fab_reset_guard = 0;
+      settle_after_reset(1, 0);
+      register_read(SCRUB_ADDR, data);
+      read_line_of(data[30:5] - 26'd1, i);
+      read_line_of(data[30:5] - 26'd2, i);
+      wait_drained(4000);
+    end
   endtask
 
   task automatic test_resets_all();
@@ -1943,3 +2041,4 @@ module keady_dmc_tb;
   end
 
 endmodule
+
