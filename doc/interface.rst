@@ -413,4 +413,4 @@ Neither edge is visible at the ports, so the crossings around them have fixed de
 - The first fab_clk edge after that takes it into the first synchronizer flop (S), and ``fab_rdata_valid`` rises after edge S + 6 when the read data channel is idle.
 
 A testbench finds the head entry from the port as C + 6, and the return write W as two ctl_clk edges before the last ctl_clk edge ahead of S.
-The second figure can come out one cycle high, never low.
+W is exact only when one ctl_clk edge falls between fab_clk edges S - 1 and S, so a read figure is taken only from such samples.

@@ -35,6 +35,8 @@ export START_UTILIZATION = 52
 export START_ASPECT = 2.5
 export FAB_STRIP_HEIGHT = 100
 export CORE_MARGIN = 10
+# core of the RTL freeze (52.05% at its synthesis), which gives the die 2715.84 x 1099.98 um
+export FROZEN_CORE = 2695.68 1077.30
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/floorplan_size.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_ROOT)/flow/make_tracks.tcl

@@ -26,6 +26,12 @@ set core_area [expr {($cell_area + $macro_area) / ($::env(START_UTILIZATION) / 1
 set core_width [expr {round(sqrt($core_area * $::env(START_ASPECT)) / $site_width) * $site_width}]
 set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
 
+# frozen outline
+# The core was sized from the synthesis of the frozen RTL, and later netlists keep that outline.
+if { [info exists ::env(FROZEN_CORE)] && $::env(FROZEN_CORE) ne "" } {
+  lassign $::env(FROZEN_CORE) core_width core_height
+}
+
 # The margin is rounded up to whole sites and rows, so the core keeps its size on the placement grid.
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]

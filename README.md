@@ -81,6 +81,8 @@ The tools are those of the machine image: `signoff`, OpenROAD and ORFS (`$FLOW_H
 | `make xcheck`, `make xcheck-bad` | four-state Icarus simulation: no control output unknown after reset, and the same with ctl_rst_n never asserted |
 | `make clock-report`, `make clock-report-bad` | insertion and skew per domain, corner and mode on extracted parasitics, and the same with one register's clock delayed |
 | `make hold-report`, `make hold-report-bad` | hold-buffer area by clock pair and mode, and the same with delay cells added to 10% |
+| `make loop-report`, `make loop-report-bad` | setup slack of the command-select loop on the routed database at the slow corner in both modes, with the hold cells on its paths, and the same with delay cells added to the loop |
+| `make handoff`, `make handoff-bad` | the views for the chip in `build/handoff` (GDS, LEF, Liberty per corner and mode, netlists, SPEF, SDC), each read back, and the read-back of a damaged copy |
 | `make check-floorplan-final` | the floorplan check on the final database |
 | `make model`, `make model-faults` | the Murphi ordering models (needs the Debian package rumur) |
 
