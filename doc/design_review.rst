@@ -3,7 +3,7 @@ Keady-DMC design review
 
 The plan was reviewed before design work by working concrete cases through it, recomputing its budgets and keeping only faults that could be shown with a failing case.
 Each row gives the case, its severity, the fix or the reason for none, and the testbench run (by its plusargs) or flow run that covers it.
-Rows R1 to R9 came from the first review, and rows R10 to R15 from a second reading of the plan against the requirements.
+Rows R1 to R9 came from the first review, rows R10 to R15 from a second reading of the plan against the requirements, and rows R16 to R19 from a review of the clock structure after the first routed run.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +89,23 @@ Rows R1 to R9 came from the first review, and rows R10 to R15 from a second read
      - serious
      - A write is eligible two cycles before its last word is captured, since its data is needed only CWL after its CAS.
      - bench ``test=latency`` (5 cycles for writes, 3 for reads)
+   * - R16
+     - A tree pin held to 150 ps at typical reaches about 230 ps at slow, and a tree that meets 2.2 ns at typical came to about 3.15 ns at slow.
+     - serious
+     - The trees are built from the slow library and judged at slow, every tree pin is planned at about 130 ps at typical, and far loads of slow tree nets get a strong buffer per group.
+     - ``make clock-report`` at every corner and in both modes, which also reports the tree-pin slew; after the tree in signoff-2 (placement parasitics), 64 of 9,971 tree pins were over 130 ps at typical, worst 0.236 ns, so this stays open
+   * - R17
+     - sg13g2_slgcp_1 reaches 150 ps at about 21 fF at slow, and eight clock pins with 80 um of wire are about 34 fF.
+     - serious
+     - Each SRAM clock gate is placed beside its SRAM clock pin, within about 30 um, and drives nothing else. No clock gate drives registers.
+     - clock-tree stage of signoff-2 (``flow/cts_repair.tcl``), tree-pin slew in ``make clock-report``
+   * - R18
+     - scan_clk entering north jogged around the middle SRAMs to the central muxes, so shift came to 2.747 ns.
+     - serious
+     - scan_clk enters south beside ctl_clk, and the floorplan check fails it more than 50 um away.
+     - ``make check-floorplan``; in signoff-2 after the tree, scan_clk in shift reached 2.752 ns at slow on placement parasitics, over 2.7 ns, so this stays open
+   * - R19
+     - SRAM clock pins 0.3 ns ahead of the register mean make the skew about 0.68 ns in shift.
+     - serious
+     - Each SRAM clock pin is tapped at the register mean of its domain, with delay cells beside its gate where the tap is early; its input hold is left to hold repair.
+     - ``make clock-report`` and ``make hold-report``; after the tree in signoff-2 the SRAM pins lay -0.101 to +0.063 ns from the register mean at slow

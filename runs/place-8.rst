@@ -62,7 +62,8 @@ The clean run at 9de33ad (signoff-2) placed the same netlist differently, and it
 Its worst path has no slew over 0.55 ns. The trial repeated on its placed database found only 741 nets to mend under the 0.75 ns limit (16 s), after which setup repair over every endpoint (529 s) stopped at -0.87 ns.
 The path runs 48 cells from window_scrub through scrub eligibility, the source priority and the start phase to the bank counter reload, four of them repeaters on one long wire.
 The +0.02 ns of the trial was therefore a property of one placement, not of the loop: with wires at their fitted values the loop is too deep for one ctl_clk cycle.
-The RTL of the loop is the fix that remains, and it is listed open (place_timing, select_loop).
+The CI placement of 6f86259, which keeps the frozen outline (1.92 um wider than that of signoff-2), ended at -0.103 ns on the loop (u_scheduler.bank_ready[36]), within the bar, so the loop passes or fails at placement with small changes of the placement.
+The RTL of the loop is the fix that remains, and it is listed open (select_loop).
 
 Clock tree trials on the same placement
 ---------------------------------------
