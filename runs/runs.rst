@@ -7,21 +7,26 @@ Overflow is the estimate of a five-pass global route of the placed database, whi
 Area is standard cells and macros from the placed database.
 Hold, DRC and routing were not run in the placement rows. In the sign-off rows (``signoff run`` on the routed design), WNS and TNS are over all clocks at the slow corner in func, hold is the worst over every corner and mode, overflow is the flow's global route, DRC is sign-off's drc check, and area is standard cells without fill; route-1 and signoff-1 ran at 8 and 7 threads. cts-1 is a trial whose flow changes were held back (its record says why); its hold is ctl_clk at the slow corner, and its overflow is the flow's global route after the tree.
 
-========  =======  =========  ===========  ===========  ===========  =========  ========  ===  ==================
-run       commit   stage      ctl_clk WNS  ctl_clk TNS  fab_clk WNS  hold       overflow  DRC  area
-========  =======  =========  ===========  ===========  ===========  =========  ========  ===  ==================
-synth-1   f420ab1  synthesis                                                                    see record
-place-1   c6f26da  placement  -0.860 ns    -68.25 ns    -0.001 ns    --         5,176     --   61.8% of core
-place-2   55735b6  placement  -0.388 ns    -4.01 ns     +0.039 ns    --         --        --   --
-place-3   650c5ef  placement  -0.463 ns    -5.71 ns     +0.086 ns    --         --        --   --
-place-4   f420ab1  placement  -0.312 ns    -5.86 ns     +0.239 ns    --         5,784     --   1,729,279 um2, 58%
-place-5   fd13497  placement  -0.031 ns    -0.031 ns    +0.134 ns    --         4,830     --   1,663,150 um2, 58%
-place-6   6e622ca  placement  -0.214 ns    -0.333 ns    +0.117 ns    --         3,775     --   1,662,919 um2, 58%
-cts-1     418418f  cts        -0.31 ns     -17.3 ns     -0.019 ns    +0.051 ns  2,003     --   64.7% of core
-place-7   4279100  placement  +0.002 ns    --           +0.241 ns    --         0         --   --
-route-1   4279100  sign-off   -2.455 ns    -279.3 ns    --           -0.607 ns  0         0    1,070,204 um2 cells
-signoff-1 d50d1af  sign-off   -4.647 ns    -445.6 ns    --           -0.131 ns  0         0    1,123,190 um2 cells
-========  =======  =========  ===========  ===========  ===========  =========  ========  ===  ==================
+=========  =======  =========  ===========  ===========  ===========  =========  ========  ===  ==================
+run        commit   stage      ctl_clk WNS  ctl_clk TNS  fab_clk WNS  hold       overflow  DRC  area
+=========  =======  =========  ===========  ===========  ===========  =========  ========  ===  ==================
+synth-1    f420ab1  synthesis                                                                    see record
+place-1    c6f26da  placement  -0.860 ns    -68.25 ns    -0.001 ns    --         5,176     --   61.8% of core
+place-2    55735b6  placement  -0.388 ns    -4.01 ns     +0.039 ns    --         --        --   --
+place-3    650c5ef  placement  -0.463 ns    -5.71 ns     +0.086 ns    --         --        --   --
+place-4    f420ab1  placement  -0.312 ns    -5.86 ns     +0.239 ns    --         5,784     --   1,729,279 um2, 58%
+place-5    fd13497  placement  -0.031 ns    -0.031 ns    +0.134 ns    --         4,830     --   1,663,150 um2, 58%
+place-6    6e622ca  placement  -0.214 ns    -0.333 ns    +0.117 ns    --         3,775     --   1,662,919 um2, 58%
+cts-1      418418f  cts        -0.31 ns     -17.3 ns     -0.019 ns    +0.051 ns  2,003     --   64.7% of core
+place-7    4279100  placement  +0.002 ns    --           +0.241 ns    --         0         --   --
+route-1    4279100  sign-off   -2.455 ns    -279.3 ns    --           -0.607 ns  0         0    1,070,204 um2 cells
+signoff-1  d50d1af  sign-off   -4.647 ns    -445.6 ns    --           -0.131 ns  0         0    1,123,190 um2 cells
+place-8    8653929  placement  -1.082 ns    --           -0.274 ns    --         --        --   --
+signoff-2  9de33ad  global rt  -0.951 ns    --           -0.226 ns    +0.050 ns  4,972     --   --
+ci-6f86    6f86259  placement  -0.103 ns    --           +0.069 ns    --         --        --   --
+=========  =======  =========  ===========  ===========  ===========  =========  ========  ===  ==================
+
+place-8, signoff-2 and ci-6f86 use the fitted wire RC of runs/parasitics-1, and their slack is from ``make check-place-timing`` (the same timing as ``make place-report``, slow corner, mode func). signoff-2 stopped in global route: its hold is the flow's own figure after the tree, and its overflow that of the first global route; ci-6f86 is the placement of the CI run at 6f86259, at 6 threads.
 
 The target at placement is a slack no worse than 5% of each period: -0.375 ns for ctl_clk, -0.5 ns for fab_clk and -0.625 ns for io_clk.
 io_clk had about +2.0 ns and scan_clk in mode shift about +23.7 ns in every row.
