@@ -399,7 +399,7 @@ TopMetal2 is left to the chip.
 Clocks and scan
 ---------------
 
-ctl_clk and fab_clk run from a sg13g2_buf_16 beside their pins to their test muxes, and io_clk through the repeaters that repair places on its 1,300 um trunk from the west edge.
+ctl_clk, fab_clk and io_clk run from a sg13g2_buf_16 beside their pins to their test muxes, and a trunk net with a single load whose end sees over 0.2 ns of slew at the slow corner gets another halfway, as io_clk's 1,300 um trunk from the west edge does.
 scan_clk enters on the south edge beside ctl_clk and also starts with one buffer beside its pin, so that its trunk to the muxes is no longer than that of ctl_clk.
 Each test mux is a single sg13g2_mux2_2 that synthesis keeps whole, and the three muxes stand side by side at the die center in the read channel.
 A sg13g2_buf_16 beside each mux drives its tree.
@@ -435,6 +435,13 @@ The rule is therefore taken off before global routing.
 Every flop is replaced by its scan twin after the floorplan, and the flops are stitched by location into 16 chains on scan_clk in the global-placement step: 12 in the ctl_clk domain, 3 in fab_clk and 1 in io_clk, so that no chain crosses trees.
 No chain ends on the first stage of a synchronizer (``release_stage1`` or ``sync_stages[0]``).
 A scan output is the chain's last flop gated by test_mode, so it stays 0 in functional mode.
+
+Wires and repair
+----------------
+
+The flow estimates wires from layer RC fitted to the routed extraction at the slow corner, scaled by the extraction's own factors at typical (0.893) and fast (0.786), so that long nets are estimated at or above their extraction.
+Repair holds every signal net to 0.75 ns of slew at the slow corner (the kit allows 2.5 ns), with margins of 20% on slew and capacitance, and puts a repeater on any net over 800 um.
+Setup is repaired with 0.05 ns of margin over every failing endpoint, and hold with 0.05 ns at every corner.
 
 Sizes
 -----
