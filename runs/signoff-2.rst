@@ -6,7 +6,7 @@ It carried the fixes of the second attempt at each class of signoff-1's misses: 
 Its global route ended with 4,972 overflows and the run was not taken further, so it has no routed or signed-off figures.
 Its outline was also 1.92 um narrower than the frozen one, because the floorplan still sized the core from each synthesis, which 6f86259 corrected.
 
-Stage times at 7 threads: synthesis 1 min, global placement 13 min, placement repair 17 min (2 min of it the 0.75 ns slew repair), clock tree with its three repair rounds 44 min, global route over 45 min before it was stopped.
+Stage times at 7 threads: synthesis 1 min, global placement 13 min, placement repair 17 min (2 min of it the 0.75 ns slew repair), clock tree with its three repair rounds 44 min. Global route ran 77 minutes, the last 60 of them in the incremental route after repair_design, which did not end, and the run was stopped there.
 
 Placement
 ---------
