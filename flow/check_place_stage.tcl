@@ -42,6 +42,8 @@ foreach bterm [$block getBTerms] {
   $buffer setLocation $x $y
 }
 
+source [file join $::env(FLOW_ROOT) flow io_buffers.tcl]
+
 set faults [check_macros]
 
 # Global placement leaves cells off the rails until legalization, so the grid is checked for its own shapes
