@@ -1,44 +1,22 @@
-# io pass-through repeaters
+# io pass-through drivers
 # Generic repair cut the io pass-through nets with repeaters wherever their Steiner trees ran, often over
 # the SRAM rows, and legalization then split them to both sides of the macros, which overflowed global
-# routing there. Each net is therefore buffered here along the corridor (and along the core edge between
-# the pin and the corridor), and the nets and repeaters are kept out of every later repair.
+# routing there. Repeaters every 600 um in the corridor overflowed it too, since each net then had to come
+# down to the cells there. Each net is driven instead by one sg13g2_buf_16 (the input port buffer, or a
+# buffer beside the register), which holds 2.7 mm of wire within the kit's slew limit, and the nets and
+# drivers are kept out of every later repair. Their slack is over 2 ns.
 set ::io_block [ord::get_db_block]
-set ::io_repeater_master [[ord::get_db] findMaster sg13g2_buf_8]
+set ::io_repeater_master [[ord::get_db] findMaster sg13g2_buf_16]
 set ::io_repeater_count 0
 set ::io_kept {}
-set port_master [[ord::get_db] findMaster sg13g2_buf_4]
-set repeater_step [expr {600 * [$::io_block getDbUnitsPerMicron]}]
+set input_master [[ord::get_db] findMaster sg13g2_buf_16]
+set output_master [[ord::get_db] findMaster sg13g2_buf_4]
 set io_nets 0
 set io_removed 0
 
 proc io_center { iterm } {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# points every step from start, along the straight run to corner and then on to end
-proc io_points { start corner end step } {
-  set first [expr {abs([lindex $corner 0] - [lindex $start 0]) + abs([lindex $corner 1] - [lindex $start 1])}]
-  set total [expr {$first + abs([lindex $end 0] - [lindex $corner 0]) + abs([lindex $end 1] - [lindex $corner 1])}]
-  set points {}
-  for {set distance $step} {$distance < $total} {incr distance $step} {
-    if { $distance <= $first } {
-      set from $start
-      set to $corner
-      set run $distance
-    } else {
-      set from $corner
-      set to $end
-      set run [expr {$distance - $first}]
-    }
-    set point {}
-    foreach a $from b $to {
-      lappend point [expr {$a + ($b > $a ? min($run, $b - $a) : -min($run, $a - $b))}]
-    }
-    lappend points $point
-  }
-  return $points
 }
 
 # a repeater in front of one load, which moves to the repeater's own net
@@ -72,7 +50,7 @@ foreach bterm [$::io_block getBTerms] {
   if { ![string match sg13g2_buf_* [[$port_buffer getMaster] getName]] } {
     utl::error FLW 947 "io port [$bterm getName] drives [$port_buffer getName], not a port buffer"
   }
-  $port_buffer swapMaster $port_master
+  $port_buffer swapMaster [expr {[$bterm getIoType] eq "INPUT" ? $input_master : $output_master}]
   lappend ::io_kept $port_buffer
 
   # the register on the other side of the port buffer, past the buffers that placement added
@@ -123,28 +101,17 @@ foreach bterm [$::io_block getBTerms] {
     }
   }
   incr io_removed [llength $removed]
-  set register [io_center $register_pin]
-  set port [io_center [$port_buffer findITerm A]]
-  set corner [list [lindex $port 0] [lindex $register 1]]
 
-  # repeaters from the load back to the driver
-  if { [$bterm getIoType] eq "INPUT" } {
-    set load $register_pin
-    foreach point [io_points $register $corner $port $repeater_step] {
-      set load [io_repeater $load $point]
-    }
+  # The register's output also feeds the next scan flop, so a driver beside it takes the far load.
+  if { $input } {
+    lappend ::io_kept [[$port_buffer findITerm X] getNet]
   } else {
-    set load [$port_buffer findITerm A]
-    foreach point [io_points $port $corner $register $repeater_step] {
-      set load [io_repeater $load $point]
-    }
-    # the register's own output also feeds the next scan flop, so a repeater beside it takes the far load
-    io_repeater $load $register
+    io_repeater [$port_buffer findITerm A] [io_center $register_pin]
   }
   incr io_nets
 }
-# dont_touch only once every chain is built, since odb refuses to reconnect a dont_touch cell
+# dont_touch only once every net is done, since odb refuses to reconnect a dont_touch cell
 foreach object $::io_kept {
   $object setDoNotTouch 1
 }
-utl::report "io pass-through: $io_removed placement buffers removed, $io_nets nets buffered with $::io_repeater_count repeaters"
+utl::report "io pass-through: $io_removed placement buffers removed, $io_nets nets driven by sg13g2_buf_16, $::io_repeater_count of them beside the registers"
