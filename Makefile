@@ -17,6 +17,7 @@ help:
 	@echo "make cts         clock trees, with setup and hold repair after them"
 	@echo "make route       global and detailed routing with antenna repair and fill cells"
 	@echo "make final       final database, extracted parasitics and GDS"
+	@echo "make eco         repair on the routed database's extraction, rerouting changed nets (not in make final)"
 	@echo "make handoff     GDS, LEF, Liberty, netlists, SPEF and SDC for the chip in build/handoff, each read back"
 	@echo "make clock-report  insertion delay and skew per domain, corner and mode"
 	@echo "make hold-report   hold-buffer area by clock pair and mode on the routed database"

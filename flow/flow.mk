@@ -114,3 +114,5 @@ hold-report-bad:
 	if [ $$status -eq 0 ] || ! grep -q '^FAIL: hold buffers take' $(CASE_DIR)/hold_buffer_report.txt; then \
 		echo "hold-report-bad: the hold-buffer report passed 10% of delay cells"; exit 1; \
 	fi; echo "hold-report-bad: the hold-buffer report failed, as it must"
+
+include flow/eco.mk

@@ -1,0 +1,40 @@
+eco-1: repair on the routed database
+====================================
+
+``make eco`` (``flow/eco.mk``, ``flow/eco.tcl``) repairs the router's database on its own extraction and reroutes only what changed.
+It is not part of ``make final`` yet, for the reasons below.
+It was tried on the routed database of signoff-1 (d50d1af) at 4 threads, outside the flow's build folder.
+
+Cause of the earlier failure
+----------------------------
+
+The first version of the stage ended its reroute with 828,195 violations.
+OpenRCX's extract_parasitics rewrites the wire of every net that it reads, in its own order and without most of the router's patch shapes.
+The router could then not read some wires back (DRT-1010, non-orthogonal segments on SRAM and port pin nets) and could not route beside the rest without violations.
+The stage now runs each extraction in a session of its own on a written database, loads the SPEF of each corner, and keeps the routed wires of the repaired session untouched except on nets whose pins changed.
+
+Trial
+-----
+
+The only complete trial used the script without the displacement limit (resized cells that legalization moved more than 20 um are now put back at their old size and place).
+It added 331 cells, resized 403, changed 1,908 nets, and ended with no routing violations and no antenna violations.
+
+==================  ====================  ====================
+slow corner, func   before                after
+==================  ====================  ====================
+setup WNS / TNS     -4.731 / -476.73 ns   -1.812 / -219.60 ns
+setup endpoints     787                   380
+hold WNS            -0.128 ns             -0.376 ns
+hold at typ / fast  -0.059 / +0.002 ns    -0.170 / -0.072 ns
+slew / cap pins     207 / 171             41 / 43
+==================  ====================  ====================
+
+Stage times were 2.7 min of repair, 4.1 min of incremental global route, 42.9 min of detailed route and 93 min for three rounds of antenna repair, each of which reran the router's first passes over the whole die (188.6 min in all).
+
+Open
+----
+
+Hold got worse in the trial at every corner, and its cause was not found.
+The incremental global route left 4,076 nets without wires, against 1,908 changed, because it also rips up nets through gcells that the new cells filled.
+The current script, with the displacement limit, was run once and stopped during its detailed route, so it has no complete result.
+At over three hours the stage does not fit the flow's run time, and the design is not repaired by it in any sign-off run.
