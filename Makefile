@@ -29,6 +29,7 @@ help:
 	@echo "make signoff     GDS from a clean build, the sign-off command, and the project's own sign-off checks"
 	@echo "make scan-sim    shift simulation of the final netlist through all 16 chains"
 	@echo "make xcheck      four-state simulation: no control output unknown after reset"
+	@echo "make select-equivalence  k-induction proof that the select loop's flags keep the scheduler of b39f5e0"
 
 # rtl lint
 lint:
@@ -77,6 +78,19 @@ signoff-run: final
 check-floorplan-final: final
 	FLOW_DATABASE=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl 2>&1 \
 		| tee build/check_floorplan_final.log
+
+# The select loop was rebuilt on registered compare flags. The proof holds the new scheduler equal, at every
+# port and register, to the one before (b39f5e0), and must fail on a copy with one flag loaded wrongly.
+.PHONY: select-equivalence
+FORMAL_WORK = build/formal
+
+select-equivalence:
+	mkdir -p $(FORMAL_WORK)
+	git show b39f5e0:rtl/dmc_scheduler.sv | sed 's/^module dmc_scheduler /module dmc_scheduler_old /' \
+		> $(FORMAL_WORK)/dmc_scheduler_old.sv
+	patch -s -o - rtl/dmc_scheduler.sv tests/cases/scheduler_flag_bad.patch > $(FORMAL_WORK)/dmc_scheduler_bad.sv
+	cd formal && sby -f -d ../$(FORMAL_WORK)/prove scheduler_equivalence.sby prove
+	cd formal && sby -f -d ../$(FORMAL_WORK)/bad scheduler_equivalence.sby bad
 
 include flow/flow.mk
 include flow/loop_report.mk

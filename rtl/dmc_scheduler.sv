@@ -79,6 +79,10 @@ module dmc_scheduler #(
 
   localparam int BUSY_CYCLES      = 24;
 
+  function automatic int class_source(input int c);
+    return (c == 0) ? SOURCE_CLASS0 : SOURCE_CLASS1 + c - 1;
+  endfunction
+
   // counter value of an offset from a start phase, never below 0
   function automatic logic [9:0] later(input logic [2:0] start, input logic [9:0] offset);
     logic [10:0] sum;
@@ -184,6 +188,27 @@ module dmc_scheduler #(
   logic [4:0]      slot_drained;
   logic [4:0]      slot_free_ready;
 
+  // Every counter has flags beside it that hold (counter <= t) for each t that the rank and bank rules
+  // compare with. They are loaded from compares of the counter's candidate values, which run beside the
+  // choice, so the select loop starts at flops instead of at magnitude compares.
+  logic [3:0]      window_met;
+  logic [6:0]      command_met;
+  logic [6:0]      rrd_met;
+  logic [6:0]      faw_met;
+  logic [6:0]      rfc_met;
+  logic [6:0]      ccd_met;
+  logic [3:0]      wtr_met;
+  logic [3:0]      rtw_met;
+  logic [3:0]      slot_free_met;
+  logic [7:0][6:0] bank_met;
+
+  // flag t is set when value <= t + offset
+  function automatic logic [6:0] at_most(input logic [9:0] value, input logic [9:0] offset);
+    for (int t = 0; t < 7; t++) begin
+      at_most[t] = (value <= 10'(t) + offset);
+    end
+  endfunction
+
   // rank rules for a window starting at phase d
   logic [3:0] write_rank_ok;
   logic [3:0] read_rank_ok;
@@ -193,30 +218,30 @@ module dmc_scheduler #(
 
   always_comb begin
     for (int d = 0; d < 4; d++) begin
-      write_rank_ok[d] = (window_ready <= 6'(d))
-                       & (command_ready <= 5'(d))
-                       & (rrd_ready <= 5'(d))
-                       & (faw_ready[3] <= 7'(d))
-                       & (rfc_ready <= 10'(d))
-                       & (ccd_ready <= 4'(d))
-                       & (rtw_ready <= 5'(d));
+      write_rank_ok[d] = window_met[d]
+                       & command_met[d]
+                       & rrd_met[d]
+                       & faw_met[d]
+                       & rfc_met[d]
+                       & ccd_met[d]
+                       & rtw_met[d];
 
-      read_rank_ok[d]  = (window_ready <= 6'(d))
-                       & (command_ready <= 5'(d + 3))
-                       & (rrd_ready <= 5'(d + 3))
-                       & (faw_ready[3] <= 7'(d + 3))
-                       & (rfc_ready <= 10'(d + 3))
-                       & (ccd_ready <= 4'(d + 3))
-                       & (wtr_ready <= 6'(d))
-                       & (slot_free_ready <= 5'(d));
+      read_rank_ok[d]  = window_met[d]
+                       & command_met[d + 3]
+                       & rrd_met[d + 3]
+                       & faw_met[d + 3]
+                       & rfc_met[d + 3]
+                       & ccd_met[d + 3]
+                       & wtr_met[d]
+                       & slot_free_met[d];
 
-      refresh_rank_ok[d] = (window_ready <= 6'(d))
-                         & (command_ready <= 5'(d))
-                         & (rfc_ready <= 10'(d));
+      refresh_rank_ok[d] = window_met[d]
+                         & command_met[d]
+                         & rfc_met[d];
 
       for (int b = 0; b < 8; b++) begin
-        bank_write_ok[b][d] = (bank_ready[b] <= 7'(d));
-        bank_read_ok[b][d]  = (bank_ready[b] <= 7'(d + 3));
+        bank_write_ok[b][d] = bank_met[b][d];
+        bank_read_ok[b][d]  = bank_met[b][d + 3];
         refresh_rank_ok[d]  = refresh_rank_ok[d] & bank_write_ok[b][d];
       end
     end
@@ -253,18 +278,14 @@ module dmc_scheduler #(
   logic base_enable;
   logic window_enable;
   logic queue_enable;
-  logic refresh_pending;
-  logic scrub_pending;
   logic forced;
   logic remote_enable;
 
   assign idle            = (busy_count == 5'd0) & !window_valid;
-  assign refresh_pending = window_valid & window_refresh;
-  assign scrub_pending   = window_valid & window_scrub;
   assign base_enable     = remote_enable & !dfi_phyupd_ack;
   assign window_enable   = base_enable & !phyupd_req_reg;
   assign queue_enable    = window_enable & !link_hold;
-  assign forced          = refresh_forced & !refresh_pending & base_enable;
+  assign forced          = refresh_forced & !window_refresh & base_enable;
 
   // the enables from other units are registered here, because their flops are placed
   // far from the select loop; a window chosen in the cycle that a configuration copy
@@ -292,8 +313,12 @@ module dmc_scheduler #(
   // reload values still hold the previous set. Before that no window can start.
   assign config_apply_ok = idle & (config_pending | !init_done);
 
+  // Pops and merge entries taken by the window register are kept decoded, so that eligibility does
+  // not wait for compares of the window fields.
+  logic [3:0]             pop_pending;
+  logic [MERGE_DEPTH-1:0] merge_claimed;
+
   // eligibility without DRAM timing
-  logic [3:0] pop_pending;
   logic [3:0] class_ready;
   logic [3:0] class_read;
   logic       merge_available;
@@ -304,13 +329,7 @@ module dmc_scheduler #(
   logic       requests_ready;
 
   always_comb begin
-    merge_free_now = merge_free;
-    for (int i = 0; i < MERGE_DEPTH; i++) begin
-      if (window_valid & (window_partial | window_scrub) & (window_merge_index == 3'(i))) begin
-        merge_free_now[i] = 1'b0;
-      end
-    end
-
+    merge_free_now    = merge_free & ~merge_claimed;
     merge_available   = |merge_free_now;
     merge_alloc_index = 3'd0;
     for (int i = MERGE_DEPTH - 1; i >= 0; i--) begin
@@ -322,7 +341,6 @@ module dmc_scheduler #(
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      pop_pending[c] = window_valid & window_class_valid & (window_class == 2'(c));
       class_read[c]  = !head_write[c] | head_partial[c];
       class_ready[c] = head_valid[c] & !pop_pending[c] & !head_held[c] & queue_enable;
       if (!head_write[c]) begin
@@ -336,8 +354,8 @@ module dmc_scheduler #(
   end
 
   // the write-back request is registered, so the one chosen last cycle is still offered
-  assign writeback_ready = writeback_valid & queue_enable & !(window_valid & window_writeback);
-  assign scrub_ready     = scrub_due & !scrub_pending & !scrub_held & merge_available & queue_enable;
+  assign writeback_ready = writeback_valid & queue_enable & !window_writeback;
+  assign scrub_ready     = scrub_due & !window_scrub & !scrub_held & merge_available & queue_enable;
   assign requests_ready  = |class_ready | writeback_ready;
 
   // legal start phases of every source
@@ -351,7 +369,7 @@ module dmc_scheduler #(
       end else begin
         head_ok = write_rank_ok & bank_write_ok[head_line[c][2:0]];
       end
-      legal[(c == 0) ? SOURCE_CLASS0 : SOURCE_CLASS1 + c - 1] = class_ready[c] ? head_ok : 4'd0;
+      legal[class_source(c)] = class_ready[c] ? head_ok : 4'd0;
     end
 
     legal[SOURCE_WRITEBACK] = writeback_ready ? (write_rank_ok & bank_write_ok[writeback_line[2:0]]) : 4'd0;
@@ -362,13 +380,12 @@ module dmc_scheduler #(
   // class 0, write-backs, classes 1 to 3, then the slack users
   logic                     select_valid;
   logic [SOURCES-1:0]       select_source;
-  logic [3:0]               select_phases;
   logic [1:0]               select_start;
   logic                     refresh_wanted;
   logic                     refresh_first;
 
-  assign refresh_wanted = window_enable & !refresh_pending & (refresh_due | refresh_pull_ok);
-  assign refresh_first  = window_enable & !refresh_pending & refresh_due;
+  assign refresh_wanted = window_enable & !window_refresh & (refresh_due | refresh_pull_ok);
+  assign refresh_first  = window_enable & !window_refresh & refresh_due;
 
   always_comb begin
     select_source = '0;
@@ -394,20 +411,29 @@ module dmc_scheduler #(
       end
     end
 
-    select_valid  = |select_source;
-    select_phases = '0;
+    select_valid = |select_source;
+  end
+
+  // first legal phase of every source, taken by the one-hot source
+  logic [SOURCES-1:0][3:0] first_phase;
+  logic [3:0]              select_phase;
+
+  always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
-      if (select_source[s]) begin
-        select_phases = legal[s];
-      end
+      first_phase[s][0] = legal[s][0];
+      first_phase[s][1] = legal[s][1] & !legal[s][0];
+      first_phase[s][2] = legal[s][2] & !(|legal[s][1:0]);
+      first_phase[s][3] = legal[s][3] & !(|legal[s][2:0]);
     end
 
-    select_start = 2'd3;
-    for (int d = 3; d >= 0; d--) begin
-      if (select_phases[d]) begin
-        select_start = 2'(d);
-      end
+    select_phase = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      select_phase = select_phase | ({4{select_source[s]}} & first_phase[s]);
     end
+
+    // phase 3 when nothing is chosen
+    select_start[1] = !(select_phase[0] | select_phase[1]);
+    select_start[0] = !(select_phase[0] | select_phase[2]);
   end
 
   // chosen access
@@ -422,7 +448,6 @@ module dmc_scheduler #(
     select_class_valid = 1'b0;
     select_class       = 2'd0;
     select_line        = writeback_line;
-    select_read        = 1'b0;
 
     if (select_source[SOURCE_CLASS0]) begin
       select_class_valid = 1'b1;
@@ -443,11 +468,22 @@ module dmc_scheduler #(
 
     if (select_class_valid) begin
       select_line = head_line[select_class];
-      select_read = class_read[select_class];
     end
     if (select_source[SOURCE_SCRUB]) begin
       select_line = scrub_line;
-      select_read = 1'b1;
+    end
+  end
+
+  // read and bank of the choice, from the one-hot source
+  logic [7:0] select_bank;
+
+  always_comb begin
+    select_read = select_source[SOURCE_SCRUB];
+    select_bank = ({8{select_source[SOURCE_WRITEBACK]}} & (8'd1 << writeback_line[2:0]))
+                | ({8{select_source[SOURCE_SCRUB]}} & (8'd1 << scrub_line[2:0]));
+    for (int c = 0; c < 4; c++) begin
+      select_read = select_read | (select_source[class_source(c)] & class_read[c]);
+      select_bank = select_bank | ({8{select_source[class_source(c)]}} & (8'd1 << head_line[c][2:0]));
     end
   end
 
@@ -480,7 +516,56 @@ module dmc_scheduler #(
     return (value > 10'd4) ? value - 10'd4 : 10'd0;
   endfunction
 
-  // counter reload in the cycle of the choice
+  // flags of every reload value
+  logic [3:0][6:0] window_load;
+  logic [3:0][6:0] command_refresh_load;
+  logic [3:0][6:0] command_read_load;
+  logic [3:0][6:0] command_write_load;
+  logic [3:0][6:0] rrd_read_load;
+  logic [3:0][6:0] rrd_write_load;
+  logic [3:0][6:0] rfc_load;
+  logic [3:0][6:0] ccd_read_load;
+  logic [3:0][6:0] ccd_write_load;
+  logic [3:0][6:0] wtr_load;
+  logic [3:0][6:0] rtw_load;
+  logic [3:0][6:0] slot_free_load;
+  logic [3:0][6:0] bank_read_load;
+  logic [3:0][6:0] bank_write_load;
+
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      window_load[d]          = at_most(10'(next_window[d]), 10'd0);
+      command_refresh_load[d] = at_most(10'(next_command_refresh[d]), 10'd0);
+      command_read_load[d]    = at_most(10'(next_command_read[d]), 10'd0);
+      command_write_load[d]   = at_most(10'(next_command_write[d]), 10'd0);
+      rrd_read_load[d]        = at_most(10'(next_rrd_read[d]), 10'd0);
+      rrd_write_load[d]       = at_most(10'(next_rrd_write[d]), 10'd0);
+      rfc_load[d]             = at_most(next_rfc[d], 10'd0);
+      ccd_read_load[d]        = at_most(10'(next_ccd_read[d]), 10'd0);
+      ccd_write_load[d]       = at_most(10'(next_ccd_write[d]), 10'd0);
+      wtr_load[d]             = at_most(10'(next_wtr[d]), 10'd0);
+      rtw_load[d]             = at_most(10'(next_rtw[d]), 10'd0);
+      slot_free_load[d]       = at_most(10'(next_slot_free[d]), 10'd0);
+      bank_read_load[d]       = at_most(10'(next_bank_read[d]), 10'd0);
+      bank_write_load[d]      = at_most(10'(next_bank_write[d]), 10'd0);
+    end
+  end
+
+  function automatic logic [6:0] pick(input logic [3:0] phase, input logic [3:0][6:0] flags);
+    pick = 7'd0;
+    for (int d = 0; d < 4; d++) begin
+      pick = pick | ({7{phase[d]}} & flags[d]);
+    end
+  endfunction
+
+  // bank reload, shared by the eight banks
+  logic [6:0] bank_value;
+  logic [6:0] bank_value_met;
+
+  assign bank_value     = select_read ? pick(select_phase, next_bank_read) : pick(select_phase, next_bank_write);
+  assign bank_value_met = select_read ? pick(select_phase, bank_read_load) : pick(select_phase, bank_write_load);
+
+  // counter and flag reload in the cycle of the choice
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_ready  <= '0;
@@ -494,6 +579,16 @@ module dmc_scheduler #(
       slot_drained    <= '0;
       slot_free_ready <= '0;
       bank_ready    <= '0;
+      window_met    <= '1;
+      command_met   <= '1;
+      rrd_met       <= '1;
+      faw_met       <= '1;
+      rfc_met       <= '1;
+      ccd_met       <= '1;
+      wtr_met       <= '1;
+      rtw_met       <= '1;
+      slot_free_met <= '1;
+      bank_met      <= '1;
     end else begin
       window_ready  <= 6'(count_down(10'(window_ready)));
       command_ready <= 5'(count_down(10'(command_ready)));
@@ -511,38 +606,87 @@ module dmc_scheduler #(
         bank_ready[b] <= 7'(count_down(10'(bank_ready[b])));
       end
 
+      window_met    <= 4'(at_most(10'(window_ready), 10'd4));
+      command_met   <= at_most(10'(command_ready), 10'd4);
+      rrd_met       <= at_most(10'(rrd_ready), 10'd4);
+      faw_met       <= at_most(10'(faw_ready[3]), 10'd4);
+      rfc_met       <= at_most(rfc_ready, 10'd4);
+      ccd_met       <= at_most(10'(ccd_ready), 10'd4);
+      wtr_met       <= 4'(at_most(10'(wtr_ready), 10'd4));
+      rtw_met       <= 4'(at_most(10'(rtw_ready), 10'd4));
+      slot_free_met <= 4'(at_most(10'(slot_free_ready), 10'd4));
+      for (int b = 0; b < 8; b++) begin
+        bank_met[b] <= at_most(10'(bank_ready[b]), 10'd4);
+      end
+
       if (select_valid) begin
         window_ready <= next_window[select_start];
+        window_met   <= 4'(pick(select_phase, window_load));
 
         if (select_refresh) begin
           command_ready <= next_command_refresh[select_start];
+          command_met   <= pick(select_phase, command_refresh_load);
           rfc_ready     <= next_rfc[select_start];
+          rfc_met       <= pick(select_phase, rfc_load);
         end else begin
           for (int i = 1; i < 4; i++) begin
             faw_ready[i] <= 7'(count_down(10'(faw_ready[i - 1])));
           end
+          faw_met <= at_most(10'(faw_ready[2]), 10'd4);
 
           if (select_read) begin
-            command_ready                 <= next_command_read[select_start];
-            rrd_ready                     <= next_rrd_read[select_start];
-            faw_ready[0]                  <= next_faw_read[select_start];
-            bank_ready[select_line[2:0]]  <= next_bank_read[select_start];
-            ccd_ready                     <= next_ccd_read[select_start];
-            rtw_ready                     <= next_rtw[select_start];
-            slot_drained                  <= next_slot_drained[select_start];
-            slot_free_ready               <= next_slot_free[select_start];
+            command_ready   <= next_command_read[select_start];
+            command_met     <= pick(select_phase, command_read_load);
+            rrd_ready       <= next_rrd_read[select_start];
+            rrd_met         <= pick(select_phase, rrd_read_load);
+            faw_ready[0]    <= next_faw_read[select_start];
+            ccd_ready       <= next_ccd_read[select_start];
+            ccd_met         <= pick(select_phase, ccd_read_load);
+            rtw_ready       <= next_rtw[select_start];
+            rtw_met         <= 4'(pick(select_phase, rtw_load));
+            slot_drained    <= next_slot_drained[select_start];
+            slot_free_ready <= next_slot_free[select_start];
+            slot_free_met   <= 4'(pick(select_phase, slot_free_load));
           end else begin
-            command_ready                 <= next_command_write[select_start];
-            rrd_ready                     <= next_rrd_write[select_start];
-            faw_ready[0]                  <= next_faw_write[select_start];
-            bank_ready[select_line[2:0]]  <= next_bank_write[select_start];
-            ccd_ready                     <= next_ccd_write[select_start];
-            wtr_ready                     <= next_wtr[select_start];
+            command_ready <= next_command_write[select_start];
+            command_met   <= pick(select_phase, command_write_load);
+            rrd_ready     <= next_rrd_write[select_start];
+            rrd_met       <= pick(select_phase, rrd_write_load);
+            faw_ready[0]  <= next_faw_write[select_start];
+            ccd_ready     <= next_ccd_write[select_start];
+            ccd_met       <= pick(select_phase, ccd_write_load);
+            wtr_ready     <= next_wtr[select_start];
+            wtr_met       <= 4'(pick(select_phase, wtr_load));
           end
+        end
+      end
+
+      for (int b = 0; b < 8; b++) begin
+        if (select_bank[b]) begin
+          bank_ready[b] <= bank_value;
+          bank_met[b]   <= bank_value_met;
         end
       end
     end
   end
+
+`ifdef FORMAL
+  // flags against their counters
+  always_comb begin
+    assert (window_met == 4'(at_most(10'(window_ready), 10'd0)));
+    assert (command_met == at_most(10'(command_ready), 10'd0));
+    assert (rrd_met == at_most(10'(rrd_ready), 10'd0));
+    assert (faw_met == at_most(10'(faw_ready[3]), 10'd0));
+    assert (rfc_met == at_most(rfc_ready, 10'd0));
+    assert (ccd_met == at_most(10'(ccd_ready), 10'd0));
+    assert (wtr_met == 4'(at_most(10'(wtr_ready), 10'd0)));
+    assert (rtw_met == 4'(at_most(10'(rtw_ready), 10'd0)));
+    assert (slot_free_met == 4'(at_most(10'(slot_free_ready), 10'd0)));
+    for (int b = 0; b < 8; b++) begin
+      assert (bank_met[b] == at_most(10'(bank_ready[b]), 10'd0));
+    end
+  end
+`endif
 
   // window register, with the timing values that loaded its counters, so
   // that a configuration copy applied meanwhile never mixes two sets
@@ -583,6 +727,45 @@ module dmc_scheduler #(
       timing_trcd        <= trcd;
     end
   end
+
+  // decoded copies of the window fields
+  logic select_merge;
+
+  always_comb begin
+    select_merge = select_source[SOURCE_SCRUB];
+    for (int c = 0; c < 4; c++) begin
+      select_merge = select_merge | (select_source[class_source(c)] & head_write[c] & head_partial[c]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_pending   <= '0;
+      merge_claimed <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        pop_pending[c] <= select_source[class_source(c)];
+      end
+      for (int i = 0; i < MERGE_DEPTH; i++) begin
+        merge_claimed[i] <= select_merge & (merge_alloc_index == 3'(i));
+      end
+    end
+  end
+
+`ifdef FORMAL
+  // decoded fields against the window register
+  always_comb begin
+    assert (!window_refresh | window_valid);
+    assert (!window_scrub | window_valid);
+    assert (!window_writeback | window_valid);
+    for (int c = 0; c < 4; c++) begin
+      assert (pop_pending[c] == (window_valid & window_class_valid & (window_class == 2'(c))));
+    end
+    for (int i = 0; i < MERGE_DEPTH; i++) begin
+      assert (merge_claimed[i] == (window_valid & (window_partial | window_scrub) & (window_merge_index == 3'(i))));
+    end
+  end
+`endif
 
   // busy count covers the window, its write data and its read data
   always_ff @(posedge clk or negedge rst_n) begin
