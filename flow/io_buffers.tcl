@@ -34,7 +34,7 @@ proc io_repeater { load location } {
   set x [expr {max([$core xMin], min([lindex $location 0], [$core xMax] - [$::io_repeater_master getWidth]))}]
   $inst setLocation $x [lindex $location 1]
   $inst setPlacementStatus PLACED
-  lappend ::io_kept $inst $output $net
+  lappend ::io_kept $inst $output
   return [$inst findITerm A]
 }
 
