@@ -187,6 +187,9 @@ With no work the sequencer waits, and a window starts in the first phase after w
 The bank and rank counters are kept for every parameter whatever L is, so DRAM timing stays legal with any programmed values, and windows wait when the values do not fit.
 
 The command-select loop picks the next window's access in one ctl_clk cycle: counter compare, eligibility, class priority and counter reload.
+Each timing counter keeps beside it one flag for every value that the rank and bank rules compare it with, so the loop starts at flops rather than at magnitude compares.
+The flags are loaded from compares of the counter's candidate values, which are formed beside the choice and taken with the same start phase, and each source's first legal phase is encoded on its own and picked by the one-hot choice.
+``make select-equivalence`` proves by k-induction that this scheduler is equal, at every port and register, to the one that compared the counters directly.
 Its priority, from first to last, is a forced REF, class 0, the merge buffer's write-backs, classes 1 to 3, a due REF, a scrub read and a pulled-in REF.
 The last three are chosen only when no request or write-back can use the window.
 Write-backs rank below class 0, so class 0 traffic that never waits can hold them back, as it holds back classes 1 to 3.
@@ -443,13 +446,18 @@ The flow estimates wires from layer RC fitted to the routed extraction at the sl
 Repair holds every signal net to 0.75 ns of slew at the slow corner (the kit allows 2.5 ns), with margins of 20% on slew and capacitance, and puts a repeater on any net over 800 um.
 Setup is repaired with 0.05 ns of margin over every failing endpoint, and hold with 0.05 ns at every corner.
 
+The io pass-through nets are the exception.
+Each is driven over its whole length, up to 2.7 mm, by one sg13g2_buf_16 (the input port buffer, or a buffer beside the output register), and these drivers and nets are kept out of repair.
+Repeaters on them either crossed the SRAM rows or crowded the corridor, and both overflowed global routing (runs/io-1).
+At the slow corner they reach their loads with up to about 1.1 ns of slew, within the kit's limit, and the io paths keep over 2 ns of slack.
+
 Sizes
 -----
 
 ========================================  ===================================================
 figure                                    value
 ========================================  ===================================================
-cells without buffers and ties            46,427 at MERGE_DEPTH 2 (signoff-1), 50,620 at 4
+cells without buffers and ties            46,427 at MERGE_DEPTH 2 (signoff-1), 50,620 at 4; 47,488 with the flag-based select loop (06ddd9c)
 flops                                     7,863 at MERGE_DEPTH 2, 8,525 at 4
 SRAM area                                 770,133 um2
 starting utilization                      52%
