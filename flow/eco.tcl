@@ -119,6 +119,11 @@ foreach net [$block getNets] {
   }
 }
 
+# Registers keep their size. A larger scan flop is wider, legalization moved up to 80 of them by as much
+# as 261 um in full rows, and their clock leaf nets were then rerouted over that distance, which made
+# hold worse by 0.4 ns at the slow corner in the first trial.
+set_dont_use [get_lib_cells {sg13g2_sdf* sg13g2_dfr* sg13g2_dll* sg13g2_lgcp* sg13g2_slgcp*}]
+
 # Clock nets keep their drivers and loads. A dont_touch cell would also stop buffering before its
 # data pins (RSZ-3006), so only the nets are held.
 set released {}
@@ -224,6 +229,14 @@ foreach net [$block getNets] {
 # nets lose their wires too. With -allow_congestion it left that overflow to the detailed router, which
 # then stalled at about 3,300 shorts on Metal4 and Metal5.
 global_route -end_incremental
+set clock_rerouted 0
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" && ![$net isSpecial] && [$net getWire] eq "NULL"
+       && [dict exists $pins_before [$net getName]] && [dict get $pins_before [$net getName]] eq [net_pins $net] } {
+    incr clock_rerouted
+  }
+}
+utl::report "eco: $clock_rerouted clock nets with unchanged pins lost their wires in the incremental global route"
 set unrouted 0
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {

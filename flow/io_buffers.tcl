@@ -110,6 +110,8 @@ foreach bterm [$::io_block getBTerms] {
   }
   incr io_nets
 }
+global_connect
+
 # dont_touch only once every net is done, since odb refuses to reconnect a dont_touch cell
 foreach object $::io_kept {
   $object setDoNotTouch 1

@@ -31,10 +31,28 @@ slew / cap pins     207 / 171             41 / 43
 
 Stage times were 2.7 min of repair, 4.1 min of incremental global route, 42.9 min of detailed route and 93 min for three rounds of antenna repair, each of which reran the router's first passes over the whole die (188.6 min in all).
 
+Hold in the trial
+-----------------
+
+Hold got worse because capture clocks moved, not through either repair.
+Setup repair sized 109 registers from sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2, which is 0.48 um wider, and legalization moved 80 of them, 39 by more than 20 um and one by 261 um, most of them ``u_fab_request.beat_data`` flops in full rows near the north edge.
+Their clock leaf nets were then rerouted over that distance.
+On the worst path, a synchronizer's first stage on scan_clk at the slow corner, the leaf buffer's load went from 48 to 238 fF:
+
+::
+
+    before  8  0.048  0.163  0.210  2.396 ^ clock_balance_func_1_15633596/X (sg13g2_buf_2)
+                                       0.177 slack (MET)
+    after   8  0.238  0.761  0.571  2.773 ^ clock_balance_func_1_15633596/X (sg13g2_buf_2)
+                                      -0.376 slack (VIOLATED)
+
+Launch clocks and data paths were unchanged within about 0.02 ns, and the 17 hold buffers of the repair mended every hold miss from before the ECO.
+Of the 2,613 clock nets, 243 got new wires, and 199 of those kept their pins, so the incremental global route ripped them up; two of them became slower and explain the remaining misses at the fast corner.
+The stage now keeps every register and clock gate at its size (set_dont_use on the scan flops, latches and gates) and reports the clock nets with unchanged pins that lost their wires.
+
 Open
 ----
 
-Hold got worse in the trial at every corner, and its cause was not found.
 The incremental global route left 4,076 nets without wires, against 1,908 changed, because it also rips up nets through gcells that the new cells filled.
 The current script, with the displacement limit, was run once and stopped during its detailed route, so it has no complete result.
 At over three hours the stage does not fit the flow's run time, and the design is not repaired by it in any sign-off run.
