@@ -10,6 +10,43 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# io nets released
+# The io drivers and their long nets are kept out of repair until here. Antenna repair must be free to put
+# diodes on them, and no timing repair follows.
+set block [ord::get_db_block]
+set released 0
+foreach bterm [$block getBTerms] {
+  if { ![string match io_to_l2_* [$bterm getName]] && ![string match l2_to_io_* [$bterm getName]] } {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    foreach pin [[$iterm getInst] getITerms] {
+      if { [$pin getNet] ne "NULL" && [[$pin getNet] isDoNotTouch] } {
+        [$pin getNet] setDoNotTouch 0
+        incr released
+      }
+    }
+    [$iterm getInst] setDoNotTouch 0
+  }
+}
+foreach inst [$block getInsts] {
+  if { [string match io_repeater_* [$inst getName]] } {
+    $inst setDoNotTouch 0
+    set net [[$inst findITerm X] getNet]
+    if { [$net isDoNotTouch] } {
+      $net setDoNotTouch 0
+      incr released
+    }
+  }
+}
+set held 0
+foreach net [$block getNets] {
+  if { [$net isDoNotTouch] } {
+    incr held
+  }
+}
+utl::report "io nets released: $released, dont_touch nets left: $held"
+
 # antennas with margin
 # Three rounds of repair after detailed routing left four nets over the Metal3 ratio, since the detailed
 # routes run longer than the global ones. The global route is repaired again with a margin of 30%.
