@@ -457,7 +457,7 @@ Sizes
 ========================================  ===================================================
 figure                                    value
 ========================================  ===================================================
-cells without buffers and ties            46,427 at MERGE_DEPTH 2 (signoff-1), 50,620 at 4; 47,488 with the flag-based select loop (06ddd9c)
+cells without buffers and ties            46,427 at MERGE_DEPTH 2 (signoff-1), 50,620 at 4; 47,478 with the flag-based select loop (signoff-3)
 flops                                     7,863 at MERGE_DEPTH 2, 8,525 at 4
 SRAM area                                 770,133 um2
 starting utilization                      52%

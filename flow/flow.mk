@@ -32,7 +32,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final place-report place-image
+.PHONY: synth floorplan place cts route final place-report place-image layout-image
 
 synth:
 	$(call flow_stage,synth,none,$(SYNTH_INPUTS),1_synth.odb,clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc 1_synth.odb)
@@ -65,6 +65,10 @@ place-report: place
 place-image: place
 	FLOW_DATABASE=$(PLACED_ODB) FLOW_IMAGE=$(abspath $(FLOW_REPORTS))/keady_dmc_place.png \
 		xvfb-run -a openroad -no_init -no_splash -gui -threads $(FLOW_CORES) flow/place_image.tcl
+
+layout-image: final
+	FLOW_DATABASE=$(FLOW_RESULTS)/6_final.odb FLOW_IMAGE=$(abspath $(FLOW_REPORTS))/keady_dmc_layout.png \
+		xvfb-run -a openroad -no_init -no_splash -gui -threads $(FLOW_CORES) flow/layout_image.tcl
 
 # clock tree and hold-buffer checks of the specification's targets, on the final database by default
 .PHONY: clock-report hold-report

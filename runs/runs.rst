@@ -24,8 +24,11 @@ signoff-1  d50d1af  sign-off   -4.647 ns    -445.6 ns    --           -0.131 ns 
 place-8    8653929  placement  -1.082 ns    --           -0.274 ns    --         --        --   --
 signoff-2  9de33ad  global rt  -0.951 ns    --           -0.226 ns    +0.050 ns  4,972     --   --
 ci-6f86    6f86259  placement  -0.103 ns    --           +0.069 ns    --         --        --   --
+io-1       9de33ad  global rt  --           --           --           --         0         --   see record
+signoff-3  bfc0747  sign-off   +0.252 ns    0            +0.515 ns    -0.005 ns  0         0    1,228,755 um2 cells
 =========  =======  =========  ===========  ===========  ===========  =========  ========  ===  ==================
 
+signoff-3 ran at 7 threads in a clean clone of bfc0747, and a build at 8 threads, resumed at global route after bfc0747, gave the same figures; its overflow is after the repairs at global route (the first route had 2). io-1 is the global-route trial of one sg13g2_buf_16 per io net on the placement of signoff-2, without a clock tree.
 place-8, signoff-2 and ci-6f86 use the fitted wire RC of runs/parasitics-1, and their slack is from ``make check-place-timing`` (the same timing as ``make place-report``, slow corner, mode func). signoff-2 stopped in global route: its hold is the flow's own figure after the tree, and its overflow that of the first global route; ci-6f86 is the placement of the CI run at 6f86259, at 6 threads.
 
 The target at placement is a slack no worse than 5% of each period: -0.375 ns for ctl_clk, -0.5 ns for fab_clk and -0.625 ns for io_clk.
