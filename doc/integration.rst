@@ -6,12 +6,26 @@ Its long south edge abuts the DFI 1:4 PHY.
 The fabric port and the AHB-Lite register port enter on the north edge, and the 148-bit I/O buses cross the block from west to east.
 The block is one flat level, ``keady_dmc``, with eight two-port SRAMs inside, and it is delivered as the views listed in `Hand-off views`_.
 
-The outline, the signal and supply pins, the SRAM placement and the positions of the clock pins and test muxes are read from the placed database of signoff-2, a run from a clean checkout that has not finished yet.
-The routed figures (clock trees, IR drop, port slack, scan chains and SRAM ties) still come from signoff-1, the first complete run, and each is marked as such.
-signoff-1 had scan_clk on the north edge and an outline 1.92 um wider, so its routed figures describe that earlier pin plan.
-The routed figures will be replaced from signoff-2 when that run finishes.
-Sign-off gave SIGNOFF FAIL on signoff-1, so the block is not signed off.
-Its setup, hold, clock-tree, slew and antenna misses are recorded in the run record *signoff-1*, and those that reach the chip are given below where they apply.
+Every figure below comes from signoff-3, a ``make signoff`` of commit bfc0747 from a clean checkout.
+The outline, pins, clock buffers, SRAM ties and SRAM placement are read from its final routed database, the clock trees from its clock-tree report, the timing, port and IR figures from sign-off on that database, and the scan chains from its scan shift simulation.
+Sign-off gave SIGNOFF FAIL on signoff-3, so the block is not signed off.
+Its misses are listed below, and those that reach the chip are given again where they apply.
+The run record *signoff-3* gives their causes.
+
+.. table:: Misses of signoff-3
+
+   =========================  ==========================================================================
+   check                      figure
+   =========================  ==========================================================================
+   hold, fast corner, func    -0.005 ns at worst on 3 inputs of the read-return SRAMs (A_MEN and A_WEN of
+                              ``u_return_ram1``, A_DIN[2] of ``u_return_ram0``)
+   slew, slow corner          A_DIN[14] of ``u_return_ram1`` at 0.601 ns, 0.005 ns over its limit
+   port buffers               11 ``scan_in`` ports reach their chains without a port buffer
+   clock skew, shift          scan_clk 0.766 ns at slow and 0.633 ns at typical, against 0.6 ns
+   SRAM clock pins            up to 0.472 ns after the register mean of ctl_clk, at slow
+   starting utilization       52.54% at the frozen outline, against 52%
+   =========================  ==========================================================================
+
 Port behaviour, registers and resets are specified in *Keady-DMC interface*, and the floorplan and clocking in *Keady-DMC specification*.
 
 Outline and orientation
@@ -21,13 +35,13 @@ The outline is a rectangle with its origin at the lower left corner.
 The pin tables below assume the block is placed in R0, with its south edge on the PHY.
 A mirror about the vertical axis (MY) reverses the order of the DFI byte lanes along the south edge, so the PHY's lane order must be mirrored with it.
 
-.. table:: Outline, from the placed database of signoff-2
+.. table:: Outline, from the final database of signoff-3
 
    =================================  ===================================================
    item                               value
    =================================  ===================================================
-   die                                2713.92 x 1099.98 um (2.985 mm2)
-   core                               x 10.08 to 2703.84 um, y 11.34 to 1088.64 um
+   die                                2715.84 x 1099.98 um (2.987 mm2)
+   core                               x 10.08 to 2705.76 um, y 11.34 to 1088.64 um
    margin between die and core        10.08 um west and east, 11.34 um south and north
    signal routing                     Metal1 to Metal5
    supply grid                        Metal1 rails, Metal5 over the SRAMs, TopMetal1
@@ -44,16 +58,23 @@ North and south pins are 0.2 um wide and 0.8 um deep on Metal2, and west and eas
 Pin centres lie on the block's own tracks, which start at the block origin: Metal2 every 0.48 um in x and Metal3 every 0.42 um in y.
 The platform's default tracks run the other way round (Metal2 at 0.42 um, Metal3 at 0.48 um), so a chip routed on them meets most of these pins off its grid.
 
-.. table:: Pins by edge, centres from the placed database of signoff-2
+.. table:: Pins by edge, centres from the final database of signoff-3
 
    ======  =====  =====  ==========================  ============  ===============
    edge    pins   layer  along the edge (um)         mean pitch    directions
    ======  =====  =====  ==========================  ============  ===============
-   south   807    M2     x 11.52 to 2702.40          3.34 um       332 in, 475 out
-   north   319    M2     x 14.40 to 2699.52          8.44 um       191 in, 128 out
+   south   807    M2     x 11.52 to 2704.32          3.34 um       332 in, 475 out
+   north   319    M2     x 14.40 to 2701.44          8.45 um       191 in, 128 out
    west    298    M3     y 631.68 to 987.00          1.20 um       150 in, 148 out
    east    296    M3     y 631.68 to 987.00          1.20 um       148 in, 148 out
    ======  =====  =====  ==========================  ============  ===============
+
+Each input that reaches logic meets a port buffer beside its pin, and each output is driven by a buffer beside its pin.
+In signoff-3 sign-off found 11 of the 16 ``scan_in`` ports without a port buffer, and five of them (``scan_in[6]`` to ``scan_in[9]`` and ``scan_in[14]``) reach the scan input of the first flop of their chain directly.
+Six of the ``scan_out`` ports are driven by their test_mode gate, and ``dfi_wrdata_mask`` is driven by tie cells.
+The 10 inputs that no logic reads (for example ``ahb_htrans[0]`` and ``dfi_phyupd_type``) end at their pins.
+Each of the 592 I/O pass-through nets has one sg13g2_buf_16 driver.
+On an input it is the port buffer, and on an output it is a repeater beside the output register, whose net crosses the block to a sg13g2_buf_4 at the pin.
 
 South edge
 ~~~~~~~~~~
@@ -64,21 +85,21 @@ Within a lane the pins run from west to east in this order: the 64 write-data bi
 The data bits of lane L (0 to 3) are bits 40b + 8L to 40b + 8L + 7 of each 40-bit beat b, and those of lane 4 are the check bits 40b + 32 to 40b + 39.
 The mask bits of lane L are ``dfi_wrdata_mask[L + 5k]`` for k from 0 to 7.
 
-.. table:: South edge from west to east, from the placed database of signoff-2
+.. table:: South edge from west to east, from the final database of signoff-3
 
    ======================  ===================  ===============================================================================
    group                   x (um)               pins
    ======================  ===================  ===============================================================================
-   lane 0                  11.52 to 462.24      ``dfi_wrdata``, ``dfi_rddata`` bits 0 to 7 of each beat, mask bits 0, 5 to 35
-   lane 1                  465.60 to 916.32     bits 8 to 15 of each beat, mask bits 1, 6 to 36
-   command and control     919.68 to 1340.16    ``ctl_clk`` (919.68), ``scan_clk`` (923.04), ``ctl_rst_n``, ``dfi_address[63:0]``,
+   lane 0                  11.52 to 462.72      ``dfi_wrdata``, ``dfi_rddata`` bits 0 to 7 of each beat, mask bits 0, 5 to 35
+   lane 1                  466.08 to 916.80     bits 8 to 15 of each beat, mask bits 1, 6 to 36
+   command and control     920.16 to 1341.12    ``ctl_clk`` (920.16), ``scan_clk`` (923.52), ``ctl_rst_n``, ``dfi_address[63:0]``,
                                                 ``dfi_bank[11:0]``, ``ras_n``, ``cas_n``, ``we_n``, ``cs_n``, ``cke``, ``odt``,
                                                 ``reset_n``, ``wrdata_en``, ``rddata_en``, ``rddata_valid``, ``init_complete``,
                                                 ``init_start``, ``ctrlupd_ack``, ``ctrlupd_req``, ``phyupd_ack``,
                                                 ``phyupd_req``, ``phyupd_type[1:0]``
-   lane 2                  1343.52 to 1794.24   bits 16 to 23 of each beat, mask bits 2, 7 to 37
-   lane 3                  1797.60 to 2248.32   bits 24 to 31 of each beat, mask bits 3, 8 to 38
-   lane 4 (check bits)     2251.68 to 2702.40   bits 32 to 39 of each beat, mask bits 4, 9 to 39
+   lane 2                  1344.48 to 1795.68   bits 16 to 23 of each beat, mask bits 2, 7 to 37
+   lane 3                  1799.04 to 2249.76   bits 24 to 31 of each beat, mask bits 3, 8 to 38
+   lane 4 (check bits)     2253.12 to 2704.32   bits 32 to 39 of each beat, mask bits 4, 9 to 39
    ======================  ===================  ===============================================================================
 
 Each bus in the command group runs in ascending bit order from west to east, and the groups follow in the order listed.
@@ -87,20 +108,20 @@ The phase of a DFI bit is given by its position in the bus, as in *Keady-DMC int
 North edge
 ~~~~~~~~~~
 
-.. table:: North edge from west to east, from the placed database of signoff-2
+.. table:: North edge from west to east, from the final database of signoff-3
 
    ===================  ===================  ==================================================================
    group                x (um)               pins
    ===================  ===================  ==================================================================
-   AHB-Lite             14.40 to 732.00      ``ahb_*`` in name order (``haddr``, ``hrdata``, ``hready``,
+   AHB-Lite             14.40 to 732.48      ``ahb_*`` in name order (``haddr``, ``hrdata``, ``hready``,
                                              ``hreadyout``, ``hresp``, ``hsel``, ``hsize``, ``htrans``,
                                              ``hwdata``, ``hwrite``)
-   request channel      740.64 to 1112.16    ``fab_req_*``
-   write data channel   1120.32 to 1745.28   ``fab_wdata_*``
-   clock, reset, test   1753.92 to 2049.60   ``fab_clk`` (1753.92), ``fab_rst_n``, ``test_mode``, ``scan_en``,
+   request channel      741.12 to 1112.64    ``fab_req_*``
+   write data channel   1121.28 to 1746.72   ``fab_wdata_*``
+   clock, reset, test   1754.88 to 2051.04   ``fab_clk`` (1754.88), ``fab_rst_n``, ``test_mode``, ``scan_en``,
                                              ``scan_in[15:0]``, ``scan_out[15:0]``
-   read data channel    2057.76 to 2691.36   ``fab_rdata_*``
-   interrupt            2699.52              ``fab_irq``
+   read data channel    2059.20 to 2693.28   ``fab_rdata_*``
+   interrupt            2701.44              ``fab_irq``
    ===================  ===================  ==================================================================
 
 West and east edges
@@ -118,7 +139,7 @@ Power pins
 The block's supply pins are its TopMetal1 straps, 2.2 um wide and running the full height of the die.
 VDD and VSS alternate every 37.8 um, so each net repeats every 75.6 um.
 
-.. table:: TopMetal1 supply pins, left edges of the straps from the placed database of signoff-2
+.. table:: TopMetal1 supply pins, left edges of the straps from the final database of signoff-3
 
    =====  =====  ===================================  ===============
    net    pins   x of the left edge (um)              y (um)
@@ -127,24 +148,25 @@ VDD and VSS alternate every 37.8 um, so each net repeats every 75.6 um.
    VDD    35     60.38 + 75.6 k, k = 0 to 34          0 to 1099.98
    =====  =====  ===================================  ===============
 
+Each pin is stored as three shapes, the full strap and 1.64 um at each end, so sign-off counts 108 VSS and 105 VDD pin shapes.
 The SRAM supplies (VDD!, VDDARRAY! and VSS!) are joined to these nets inside the block, and no other supply pin exists.
 
 The chip's TopMetal2 straps run east to west over the block and must cross every one of the 71 pins, with TopVia2 at each crossing.
 Because each pin spans the full height, the crossings can lie at any y.
 The pitch of the crossings adds little drop along the pins.
-At the mean current of 3.1 mA a pin (108 mA at 1.2 V over 35 VDD pins, taken as spread evenly over 1100 um of TopMetal1 at 0.021 ohm/sq), crossings 200 um apart add about 0.1 mV midway between them, and crossings only at the north and south ends add about 4.1 mV (0.34%).
+At the mean current of 3.2 mA a pin (111 mA at 1.2 V over 35 VDD pins, taken as spread evenly over 1100 um of TopMetal1 at 0.021 ohm/sq), crossings 200 um apart add about 0.1 mV midway between them, and crossings only at the north and south ends add about 4.2 mV (0.35%).
 These two figures are estimates, not measurements.
 
-In signoff-1, sign-off measured the static drop inside the block with ideal supplies over the whole length of every TopMetal1 pin, at the typical corner with the power of the throughput workload (129.5 mW).
+In signoff-3, sign-off measured the static drop inside the block with ideal supplies over the whole length of every TopMetal1 pin, at the typical corner with the power of the throughput workload (132.9 mW).
 The limit is 3% of 1.2 V on each rail for the block and the chip together, because their drops add, and the rest is left to the chip.
 
-.. table:: Static IR drop in signoff-1 and the part left to the chip
+.. table:: Static IR drop in signoff-3 and the part left to the chip
 
    =====  ======================  =========================  ==================================
    rail   block (measured)        worst point (um)           left to the chip, at the pins
    =====  ======================  =========================  ==================================
-   VSS    4.0 mV (0.334%)         990, 722.4                 32.0 mV (2.67%)
-   VDD    2.35 mV (0.196%)        2702.6, 725.8              33.7 mV (2.80%)
+   VSS    2.39 mV (0.199%)        990.0, 721.6               33.6 mV (2.80%)
+   VDD    3.48 mV (0.290%)        2699.8, 906.7              32.5 mV (2.71%)
    =====  ======================  =========================  ==================================
 
 The chip's figure must cover the drop from its supply to the TopMetal1 pins, the chip's own TopVia2, and the drop along the pins between its crossings.
@@ -152,21 +174,19 @@ The chip's figure must cover the drop from its supply to the TopMetal1 pins, the
 Clocks
 ------
 
-Each functional clock runs from its pin to a test mux near the die centre (x 1347 to 1372 um, y 563 um) and from there into its tree.
+Each functional clock runs from its pin to a test mux near the die centre (x 1348 to 1373 um, y 563 um) and from there into its tree.
 The test mux selects scan_clk in test mode, so in shift all three trees are driven from the scan_clk pin.
-The ctl_clk, fab_clk and io_clk pins each drive a single sg13g2_buf_16 placed beside the pin, so no clock pin drives the long trunk to the muxes itself.
-These buffers are inserted with the clock trees and are therefore not yet in the placed database of signoff-2.
-In signoff-1 the io_clk pin still drove the trunk without such a buffer.
+Each of the four clock pins drives a single sg13g2_buf_16 placed beside the pin, so no clock pin drives the long trunk to the muxes itself.
 
-.. table:: Clock pins, from the placed database of signoff-2
+.. table:: Clock pins, from the final database of signoff-3
 
    =============  =====  ===================  ============
    clock          edge   pin centre (um)      period
    =============  =====  ===================  ============
-   ``ctl_clk``    south  x 919.68             7.5 ns
-   ``fab_clk``    north  x 1753.92            10 ns
+   ``ctl_clk``    south  x 920.16             7.5 ns
+   ``fab_clk``    north  x 1754.88            10 ns
    ``io_clk``     west   y 808.92             12.5 ns
-   ``scan_clk``   south  x 923.04             40 ns
+   ``scan_clk``   south  x 923.52             40 ns
    =============  =====  ===================  ============
 
 The PHY and fabric PLL trees are balanced against these figures.
@@ -174,30 +194,34 @@ Insertion is the latest arrival at any sink (register or SRAM clock pin) after t
 The figures are late arrivals with the 5% derate of the constraints, on the flow's own extraction (``make clock-report``).
 The targets are 2.7 ns of insertion and 0.6 ns of skew per domain in both modes, SRAM clock pins included.
 
-.. table:: Clock trees of signoff-1 (ns)
+.. table:: Clock trees of signoff-3 (ns)
 
    =====  ======  ============  =====  =========  =====  =====  ===================  ==========================
    mode   corner  clock         sinks  insertion  mean   skew   SRAM pins from mean  against 2.7 and 0.6 ns
    =====  ======  ============  =====  =========  =====  =====  ===================  ==========================
-   func   slow    ``ctl_clk``   6173   3.155      2.100  1.231  +0.155 to +1.055     both missed
-   func   slow    ``fab_clk``   1803   3.070      2.259  0.965  -0.077 to +0.811     both missed
-   func   slow    ``io_clk``    298    2.906      2.700  0.269                       insertion missed
-   func   typ     ``ctl_clk``   6173   2.135      1.424  0.827  +0.091 to +0.711     skew missed
-   func   typ     ``fab_clk``   1803   2.026      1.518  0.607  -0.055 to +0.508     skew missed
-   func   typ     ``io_clk``    298    1.916      1.784  0.172                       met
-   func   fast    ``ctl_clk``   6173   1.515      1.032  0.575  +0.057 to +0.483     met
-   func   fast    ``fab_clk``   1803   1.400      1.092  0.377  -0.044 to +0.308     met
-   func   fast    ``io_clk``    298    1.334      1.251  0.109                       met
-   shift  slow    ``scan_clk``  8258   2.747      2.205  0.755                       both missed
-   shift  typ     ``scan_clk``  8258   1.821      1.493  0.464                       met
-   shift  fast    ``scan_clk``  8258   1.291      1.090  0.304                       met
+   func   slow    ``ctl_clk``   6283   2.513      2.041  0.590  +0.206 to +0.472     met
+   func   slow    ``fab_clk``   1803   2.563      2.175  0.558  -0.169 to +0.259     met
+   func   slow    ``io_clk``    298    1.987      1.948  0.063                       met
+   func   typ     ``ctl_clk``   6283   1.738      1.357  0.476  +0.130 to +0.382     met
+   func   typ     ``fab_clk``   1803   1.831      1.490  0.500  -0.158 to +0.238     met
+   func   typ     ``io_clk``    298    1.354      1.334  0.043                       met
+   func   fast    ``ctl_clk``   6283   1.296      0.970  0.407  +0.091 to +0.326     met
+   func   fast    ``fab_clk``   1803   1.397      1.090  0.445  -0.138 to +0.214     met
+   func   fast    ``io_clk``    298    0.995      0.976  0.042                       met
+   shift  slow    ``scan_clk``  8368   2.699      2.118  0.766                       skew missed
+   shift  typ     ``scan_clk``  8368   1.906      1.417  0.633                       skew missed
+   shift  fast    ``scan_clk``  8368   1.449      1.025  0.544                       met
    =====  ======  ============  =====  =========  =====  =====  ===================  ==========================
 
-signoff-1 therefore missed the clock targets at the slow corner in both modes, and the skew target at typical for ctl_clk and fab_clk.
-The skew of ctl_clk and fab_clk is set by the SRAM clock pins, which arrive late instead of about 0.3 ns ahead of the register mean.
-In shift at slow the three trees below scan_clk reach 2.431 ns (ctl), 2.413 ns (fab) and 2.747 ns (io), with 0.439, 0.288 and 0.269 ns of skew within each tree.
+signoff-3 therefore met every insertion target and the skew target of every functional clock, and missed the skew target of scan_clk in shift at the slow and typical corners.
+In shift the fab tree below scan_clk is 0.26 ns later on average than the ctl tree (mean 2.310 against 2.051 ns at slow), and that sets the skew of scan_clk.
+At slow the three trees below scan_clk reach 2.423 ns (ctl), 2.699 ns (fab) and 2.426 ns (io), with 0.490, 0.522 and 0.063 ns of skew within each tree.
+*Keady-DMC specification*, section Clocks and scan, places each SRAM clock pin at the register mean of its domain.
+In signoff-3 the SRAM clock pins of ctl_clk arrive 0.206 to 0.472 ns after that mean at slow, and the latest of them sets the insertion delay of ctl_clk.
+Hold at the SRAM inputs is repaired against these late clocks.
 The sinks of ctl_clk and fab_clk include the 8 SRAM clock pins of each domain, and scan_clk has none, because the SRAM clocks stop in shift.
-Register clock pins reached 311.8 ps of slew at the typical corner against 150 ps (72 of 8258 pins), which sign-off failed.
+Register clock pins reached at most 126.5 ps of slew at the typical corner against 150 ps, so sign-off found none over.
+On the other pins of the trees (buffers, gates and muxes) the clock-tree report gives at most 0.589 ns at slow, at ``clock_split_2248721/A``.
 
 The chip can rely on the DFI and fabric budgets only where the PHY and the fabric clock their registers at the mean arrival of the matching domain, at each corner.
 The mean grows by a factor of about two from fast to slow, so a PHY tree that does not track it loses the difference from the DFI budget.
@@ -219,42 +243,61 @@ An input delay is the time after that edge at which the outside drives the pin, 
                          ``fab_rdata_*``, ``fab_irq``
    AHB-Lite              ``ahb_*``                                  fab_clk     4.5, 0.5 ns       4.5, 0.5 ns       sg13g2_buf_4, 20 fF
    I/O pass-through      ``io_to_l2_*``, ``l2_to_io_*``             io_clk      6.8, 0.4 ns       6.8, 0.4 ns       sg13g2_buf_4, 20 fF
-   shift, every port     data inputs, ``scan_in``, all outputs      scan_clk    10.0, 0.5 ns      10.0, 0.0 ns      sg13g2_buf_4, 10 fF
+   shift, every port     data inputs, ``scan_in``, all outputs      scan_clk    10.0, 0.5 ns      10.0, 0.0 ns      sg13g2_buf_4, as func
    ====================  =========================================  ==========  ================  ================  ========================
+
+The driver and load stand for the chip's side, and the block's own port buffer is inside the budget.
+In signoff-3, 11 of the 16 ``scan_in`` ports have no port buffer, so the chip's driver on them sees the route to the chain itself, and on five of them the scan input of the first flop.
+On the I/O pass-through, the budget on each side covers the path between the pin and its register through the one sg13g2_buf_16 of the net (and the sg13g2_buf_4 at an output pin).
 
 Setup uncertainty is 0.225 ns on ctl_clk, 0.3 ns on fab_clk, 0.375 ns on io_clk and 1.2 ns on scan_clk, and hold uncertainty is 0.05 ns on each.
 Cells and nets are derated by 5% early and late.
 
-.. table:: Mean register arrival after the clock pin in signoff-1, as sign-off computed it for the budgets (ns)
+.. table:: Mean register arrival after the clock pin in signoff-3, as sign-off computed it for the budgets (ns)
 
    ==========  ============  ===========  ============  =============================
    corner      ``ctl_clk``   ``fab_clk``  ``io_clk``    ``scan_clk`` (shift)
    ==========  ============  ===========  ============  =============================
-   slow        2.060         2.212        2.653         2.162
-   typical     1.352         1.441        1.695         1.418
-   fast        0.944         1.000        1.143         0.998
+   slow        1.994         2.152        1.928         2.073
+   typical     1.291         1.418        1.270         1.349
+   fast        0.895         0.989        0.885         0.943
    ==========  ============  ===========  ============  =============================
 
-These means come from sign-off's own extraction and differ from the clock-tree report above by up to 0.09 ns.
-Every register on a port path lies within 0.134 ns of the mean for ctl_clk and fab_clk and within 0.221 ns for io_clk at every corner (0.541 ns for scan_clk at slow).
+These means come from sign-off's own extraction and lie up to 0.10 ns below the means of the clock-tree report above.
+Every register on a port path lies within 0.085 ns of the mean for ctl_clk, 0.267 ns for fab_clk and 0.042 ns for io_clk at every corner, and within 0.467 ns for scan_clk, each at slow.
 
-.. table:: Worst port slack of signoff-1 in func, by sign-off's timing (ns)
+.. table:: Worst port slack of signoff-3 in func, by sign-off's timing (ns)
 
    ====================  ===================  ===========================  ===================  ===========================
    interface             input setup, slow    input hold, worst corner     output setup, slow   output hold, worst corner
    ====================  ===================  ===========================  ===================  ===========================
-   DFI                   2.147                0.346 (fast)                 1.698                0.078 (fast)
-   fabric port           -0.427               0.453 (fast)                 2.960                0.654 (fast)
-   AHB-Lite              -0.878               0.441 (fast)                 3.972                0.713 (fast)
-   ``io_to_l2``          2.154                0.440 (fast)                 2.189                0.736 (fast)
-   ``l2_to_io``          2.211                0.403 (fast)                 2.032                0.710 (fast)
+   DFI                   2.645                0.364 (fast)                 2.428                0.009 (fast)
+   fabric port           0.892                0.504 (fast)                 3.891                0.648 (fast)
+   AHB-Lite              0.515                0.344 (slow)                 3.897                0.727 (fast)
+   ``io_to_l2``          3.142                0.433 (fast)                 3.590                0.652 (fast)
+   ``l2_to_io``          3.316                0.427 (fast)                 3.232                0.640 (fast)
    ====================  ===================  ===========================  ===================  ===========================
 
-Two inputs miss their budget at the slow corner, because logic lies between them and their first flop.
-``fab_rdata_ready`` misses on 21 endpoints of the read-return buffer by up to 0.427 ns, and ``ahb_haddr[8]`` on 3 bits of ``ahb_hrdata`` by up to 0.878 ns.
-Both pass at typical and fast.
+Every port path met its budget in func at every corner.
+The smallest margins are the output hold of ``dfi_wrdata[2]`` at fast (0.009 ns) and the input setup from ``ahb_haddr[8]`` to a bit of ``ahb_hrdata`` at slow (0.515 ns), where logic lies between the pin and its first flop.
 For inputs the figures are the worst path of each endpoint as sign-off lists them, so a port path to an endpoint whose worst path starts inside the block is not counted.
-In shift in signoff-1, every port path met its budget at every corner, with at least 22.8 ns of setup slack and 0.170 ns of hold slack.
+The reset inputs are bounded separately, as given in `Resets`_.
+
+.. table:: Worst port slack of signoff-3 in shift, by sign-off's timing (ns)
+
+   ====================  ===================  ===========================  ===================  ===========================
+   interface             input setup, slow    input hold, worst corner     output setup, slow   output hold, worst corner
+   ====================  ===================  ===========================  ===================  ===========================
+   DFI                   26.696               0.495 (fast)                 26.626               0.277 (fast)
+   fabric port           24.691               0.403 (fast)                 27.279               0.243 (fast)
+   AHB-Lite              24.314               0.142 (slow)                 27.286               0.322 (fast)
+   ``io_to_l2``          26.847               0.373 (slow)                 26.794               0.349 (fast)
+   ``l2_to_io``          27.021               0.368 (slow)                 26.436               0.337 (fast)
+   ``scan_in``           27.349               0.296 (fast)
+   ``scan_out``                                                            27.036               0.207 (fast)
+   ====================  ===================  ===========================  ===================  ===========================
+
+In shift every port path met its budget at every corner.
 
 Resets
 ------
@@ -295,23 +338,24 @@ port                func     shift          notes
 ``test_mode``       0        1              selects scan_clk at the test muxes, bypasses the reset synchronizers
 ``scan_en``         0        1              selects the scan input of every flop, stops the SRAM clocks
 ``scan_clk``        static   25 MHz         no function outside test mode
-``scan_in[15:0]``   0        chain inputs   the functional constraints set them to 0, so the chip must hold them low
+``scan_in[15:0]``   0        chain inputs   the functional constraints set them to 0, so the chip must hold them low,
+                                               and 11 have no port buffer in signoff-3
 ``scan_out[15:0]``  0        chain outputs  last flop of each chain gated by ``test_mode``
 ==================  =======  =============  ====================================================================
 
 The test muxes are plain multiplexers (sg13g2_mux2_2), so test_mode must change only while the clocks are stopped or every reset is asserted.
 During shift the tester must hold the three resets high, because in test mode they reach the flops directly.
-Capture (test_mode at 1, scan_en at 0) was not timed in signoff-1, because the specification names only the functional and shift modes.
+Capture (test_mode at 1, scan_en at 0) was not timed in signoff-3, because the specification names only the functional and shift modes.
 The chip's test flow must time it before capture patterns are used.
 
 Each chain lies inside one clock tree, so shift needs no lockup latch.
-The lengths below were traced from scan_in to scan_out in the final database of signoff-1, and ``make scan-sim`` flushed all 16 chains (8,258 flops) on its final netlist.
+The lengths below come from ``make scan-sim`` on the final netlist of signoff-3, which flushed all 16 chains (8,368 flops), and the final floorplan check traced the same 16 complete chains in the final database.
 
 =============  ==========  =============
 chains         tree        flops each
 =============  ==========  =============
-0 to 10        ctl_clk     514
-11             ctl_clk     511
+0 to 10        ctl_clk     523
+11             ctl_clk     522
 12 and 13      fab_clk     599
 14             fab_clk     597
 15             io_clk      298
@@ -325,7 +369,7 @@ SRAM test pins
 The kit's SRAM (RM_IHPSG13_2P_256x32_c2_bm_bist) has a BIST port on each side, which the block does not use.
 Every tie is a tie cell inside the block, and none of these pins reaches a block port.
 
-.. table:: SRAM pins tied in the wrapper, as read back from the final database of signoff-1
+.. table:: SRAM pins tied in the wrapper, as read back from the final database of signoff-3
 
    ===============================================================  =========  ==========================================
    SRAM pins                                                        tied to    reason
@@ -335,6 +379,8 @@ Every tie is a tie cell inside the block, and none of these pins reaches a block
    ``*_BIST_ADDR[7:0]``, ``*_BIST_DIN[31:0]``, ``*_BIST_BM[31:0]``  0          unused while BIST is deselected
    ``A_DLY``, ``B_DLY``                                             1          the kit's setting for the delay pins
    ``A_REN``                                                        0          port A only writes
+   ``A_BM[31:0]``                                                   1          port A writes whole words
+   ``A_DIN[31:10]`` of ``u_desc_ram1``                              0          the descriptor has 42 bits
    ``B_WEN``, ``B_DIN[31:0]``, ``B_BM[31:0]``                       0          port B only reads
    ``A_DOUT[31:0]``                                                 open       port A only writes
    ===============================================================  =========  ==========================================
@@ -350,7 +396,7 @@ The block uses Metal1 to Metal5 and TopMetal1 over its whole outline, so the chi
 Pins are reached at the die edge on their own layer.
 Inside the block the SRAMs are fixed as follows, each with rows cut 10 um from its edges and a placement blockage that widens this to 20 um on its pin edge.
 
-.. table:: SRAM placement, from the placed database of signoff-2
+.. table:: SRAM placement, from the final database of signoff-3
 
    =================================================  =======  ========================  ====================
    instances, west to east                            orient   y (um)                    pin edge
@@ -360,7 +406,7 @@ Inside the block the SRAMs are fixed as follows, each with rows cut 10 um from i
    ``u_desc_ram0``, ``u_desc_ram1`` (outer columns)   MX       362.88 to 499.85          north
    =================================================  =======  ========================  ====================
 
-The three columns span x 169.92 to 872.75, 1005.12 to 1707.95 and 1840.80 to 2543.63 um.
+The three columns span x 169.92 to 872.75, 1006.08 to 1708.91 and 1842.72 to 2545.55 um.
 The SRAM abstracts carry no obstruction above Metal4, and the block puts Metal5 supply straps over them at a 20 um pitch.
 
 Hand-off views
@@ -376,12 +422,12 @@ They are generated and are not kept in the repository.
 - SPEF at each corner.
 - SDC of func and of shift.
 
-The views describe the run that built them, which need not be signoff-1.
+The views describe the run that built them, which need not be signoff-3.
 
 What sign-off did not check
 ---------------------------
 
-These items were not covered by sign-off in signoff-1, or rest on an abstract or a typical-only model.
+These items were not covered by sign-off in signoff-3, or rest on an abstract or a typical-only model.
 
 =====================  =======================================================================================================
 area                   what was left out
@@ -393,16 +439,16 @@ density                No density rule was checked, and no metal fill was insert
                        over the whole outline before tape-out, and the merged GDS checked for density.
 LVS                    The SRAMs were black boxes, compared by their pins.
 routing                The router's own checker skips some LEF58_ENCLOSURE rules of the kit's LEF, and the KLayout deck
-                       that DRC runs was clean.
+                       that DRC runs (862 rules) was clean.
 IR drop                Static only, with ideal supplies along every TopMetal1 pin, at the typical corner with power from a
                        simulation without cell delays (glitch power left out). Each SRAM's current enters at its Metal4
                        supply pins from its abstract. No dynamic drop was analysed.
-power                  129.5 mW at the typical corner only, from the same simulation. This figure is an estimate.
+power                  132.9 mW at the typical corner only, from the same simulation. This figure is an estimate.
 SRAM timing            The fast corner pairs the cells at -40 C with the kit's SRAM model at -55 C, the only fast
                        SRAM model in the kit.
 capture                Not timed, as given in `Test`_.
 equivalence            Compared with scan_en and test_mode at 0, so the scan paths and ``scan_out`` were not compared.
 crossings              Structure only, in func. Gray coding, pulse widths and data stability were left to the testbench,
                        and paths inside the SRAMs between their two clocks were not seen.
-antenna                Checked and failed on 4 nets on Metal3 (worst ratio 299.3 against 200).
+ECO                    The ECO stage was not run on this database.
 =====================  =======================================================================================================

@@ -26,6 +26,7 @@ signoff-2  9de33ad  global rt  -0.951 ns    --           -0.226 ns    +0.050 ns 
 ci-6f86    6f86259  placement  -0.103 ns    --           +0.069 ns    --         --        --   --
 io-1       9de33ad  global rt  --           --           --           --         0         --   see record
 signoff-3  bfc0747  sign-off   +0.252 ns    0            +0.515 ns    -0.005 ns  0         0    1,228,755 um2 cells
+signoff-4  054e754  global rt  --           --           --           --         GRT-0232  --   --
 =========  =======  =========  ===========  ===========  ===========  =========  ========  ===  ==================
 
 signoff-3 ran at 7 threads in a clean clone of bfc0747, and a build at 8 threads, resumed at global route after bfc0747, gave the same figures; its overflow is after the repairs at global route (the first route had 2). io-1 is the global-route trial of one sg13g2_buf_16 per io net on the placement of signoff-2, without a clock tree.
