@@ -67,8 +67,8 @@ place-image: place
 		xvfb-run -a openroad -no_init -no_splash -gui -threads $(FLOW_CORES) flow/place_image.tcl
 
 layout-image: final
-	FLOW_DATABASE=$(FLOW_RESULTS)/6_final.odb FLOW_IMAGE=$(abspath $(FLOW_REPORTS))/keady_dmc_layout.png \
-		xvfb-run -a openroad -no_init -no_splash -gui -threads $(FLOW_CORES) flow/layout_image.tcl
+	FLOW_DATABASE=$(FLOW_RESULTS)/6_final.odb FLOW_IMAGE=$(abspath $(FLOW_REPORTS))/keady_dmc_layout.png FLOW_IMAGE_WIRES=1 \
+		xvfb-run -a openroad -no_init -no_splash -gui -threads $(FLOW_CORES) flow/place_image.tcl
 
 # clock tree and hold-buffer checks of the specification's targets, on the final database by default
 .PHONY: clock-report hold-report
