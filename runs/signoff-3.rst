@@ -56,7 +56,14 @@ The SRAM clock pins land up to 0.47 ns after the register mean, against the plan
 The final floorplan check failed on the starting utilization only (52.54% at the frozen outline, pending start_utilization).
 
 Stage times of the resumed build at 8 threads: synthesis 1.2 min, global placement 14.8, placement repair 2.9 and legalization 2.6, clock tree with its repair 11.2, global route with repair 17.6, detailed route 33.6, final report 3.0 min.
-The sign-off command took 49 min.
+The sign-off command took 49 min, and the whole ``make signoff`` of the clean clone 159 min at 7 threads.
+The routed picture made from the clean build is byte-identical to the one from the resumed build.
+
+``signoff run signoff/keady_dmc.toml --release`` on the clean build's results, with the pending rows of bfc0747, gave the same misses, each now a failure:
+
+::
+
+    SIGNOFF FAIL keady_dmc (not signed off): 26 passed; failed: antenna, slack, clocks, electrical
 
 First attempt at 2c9b726
 ------------------------
