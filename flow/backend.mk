@@ -9,10 +9,9 @@ export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts_repair.tcl
 
 # repair after the tree
 # Setup repair covers every failing endpoint. Slew and capacitance are repaired with margins of a fifth,
-# since the routed wires still come out above the estimates on some nets. A hold margin of 0.05 ns left
-# three return SRAM enables 0.005 ns short at the fast corner after routing.
+# since the routed wires still come out above the estimates on some nets.
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.08
+export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20

@@ -102,22 +102,9 @@ foreach domain $domains {
 # stitching
 set and_master [[ord::get_db] findMaster sg13g2_and2_1]
 set test_mode [[$block findBTerm test_mode] getNet]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-set core [$block getCoreArea]
 set index 0
 foreach order $chains {
-  # scan_in was unread when the ports were buffered, so each chain gets its port buffer here, beside the pin
-  set scan_in [$block findBTerm "scan_in\[$index\]"]
-  set port_net [$scan_in getNet]
-  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer$index"]
-  set previous [odb::dbNet_create $block "scan_in_net$index"]
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm X] connect $previous
-  set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
-  set x [expr {max([$core xMin], min([$pin_box xMin], [$core xMax] - [$buffer_master getWidth]))}]
-  set y [expr {max([$core yMin], min([$pin_box yMin], [$core yMax] - [$buffer_master getHeight]))}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
   foreach inst $order {
     [$inst findITerm SCD] connect $previous
     set output [$inst findITerm Q]
