@@ -82,8 +82,8 @@ That repair inserted 148 diodes in three rounds and left no violation.
 Fixes that followed
 -------------------
 
-054e754 puts a port buffer on each scan_in port (the chains are stitched after the ports are buffered), a sg13g2_buf_4 ahead of every SRAM input whose slew exceeds 0.35 ns at global route (59 on this design), placed before the last hold repair because a sharper slew raises the SRAM's hold time, and a hold margin of 0.08 ns.
-Its run, signoff-4, stopped in global route, so these fixes are unjudged. The scan_clk skew in shift and the SRAM clock lead are not yet addressed.
+054e754 put a port buffer on each scan_in port (the chains are stitched after the ports are buffered), a sg13g2_buf_4 ahead of every SRAM input whose slew exceeds 0.35 ns at global route (59 on this design), placed before the last hold repair because a sharper slew raises the SRAM's hold time, and a hold margin of 0.08 ns.
+Its run, signoff-4, stopped in global route, its placement missed the ctl_clk bar, and the changes were reverted at 34a5cfc, so these fixes are unjudged. The scan_clk skew in shift and the SRAM clock lead are not yet addressed.
 
 Not run
 -------

@@ -15,4 +15,8 @@ The flow's repair at global route then inserted 173 buffers and resized 103 cell
 The router wrote no congestion report, so where the overflow lay is not known.
 signoff-3 passed the same step with 2 overflows in its first route, so the incremental route fails or passes on small changes of the placement, as the select loop did at placement before 06ddd9c.
 
+A trial global route of the same tree database, at the slow corner only and with the flow's settings, ended its first route with 2 overflows, both horizontal in the fab strip north of the return row near x = 850 um, where the clock-rule trial of runs/signoff-3 also overflowed.
+The CI placement of 6a5d8f1, with the same flow, missed the ctl_clk placement bar (-0.409 against -0.375 ns, on ``u_scheduler.bank_ready[29]``).
+The changes of 054e754 were reverted at 34a5cfc, so the flow is again that of signoff-3.
+
 Not run: detailed routing, sign-off and the project's checks. The fixes of 054e754 are therefore unjudged.

@@ -9,7 +9,7 @@ The block is one flat level, `keady_dmc`, in IHP SG13G2, built with OpenROAD-flo
 
 The specification is in `doc/plan.rst` (structure, sizes and margins), `doc/interface.rst` (ports, registers and behaviour) and `doc/design_review.rst` (review cases and what covers them). The chip team's reference is `doc/integration.rst`.
 
-The design is not signed off. The last complete run, signoff-3 (`make signoff` in a clean checkout of bfc0747, picture above), meets setup at every corner, the select loop, antennas, routing, DRC, LVS and IR drop, and ends with SIGNOFF FAIL on a hold miss of 0.005 ns at the fast corner, one SRAM input 0.005 ns over its slew limit, 11 scan_in ports without a port buffer, and on two pending rows that no longer failed and are now removed. The project's clock-tree report fails on the scan_clk skew in shift, and its floorplan check on the starting utilization. Every miss is in `signoff/pending`. The fixes for the first three are in 054e754, whose run stopped in global route (runs/signoff-4).
+The design is not signed off. The last complete run, signoff-3 (`make signoff` in a clean checkout of bfc0747, picture above), meets setup at every corner, the select loop, antennas, routing, DRC, LVS and IR drop, and ends with SIGNOFF FAIL on a hold miss of 0.005 ns at the fast corner, one SRAM input 0.005 ns over its slew limit, 11 scan_in ports without a port buffer, and on two pending rows that no longer failed and are now removed. The project's clock-tree report fails on the scan_clk skew in shift, and its floorplan check on the starting utilization. Every miss is in `signoff/pending`. Fixes for the first three were tried at 054e754, whose run stopped in global route, and were reverted (runs/signoff-4).
 
 ## Targets and results
 
@@ -58,7 +58,7 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-- Hold misses the fast corner by 0.005 ns on three return SRAM inputs, one return SRAM data input is 0.005 ns over its slew limit at slow, and 11 scan_in ports reach their chains without a port buffer. 054e754 buffers the scan_in ports and the slow SRAM inputs and raises the hold margin to 0.08 ns; its run, signoff-4, stopped in global route when the incremental route after the flow's repair overflowed (GRT-0232), so these fixes are unjudged.
+- Hold misses the fast corner by 0.005 ns on three return SRAM inputs, one return SRAM data input is 0.005 ns over its slew limit at slow, and 11 scan_in ports reach their chains without a port buffer. 054e754 buffered the scan_in ports and the slow SRAM inputs and raised the hold margin to 0.08 ns; its run, signoff-4, stopped in global route when the incremental route after the flow's repair overflowed (GRT-0232), its placement missed the ctl_clk bar, and the changes were reverted at 34a5cfc, so they are unjudged.
 - scan_clk skew in shift is 0.766 ns at slow and 0.633 ns at typical, over 0.6 ns, because the fab_clk tree arrives 0.26 ns later in shift than the ctl_clk tree.
 - The SRAM clock pins land up to 0.47 ns after the register mean, against the plan's 0.1 ns. Their hold is repaired.
 - The starting utilization is 52.54% at the frozen outline, since the select loop's flags added 2.25% of standard-cell area.
@@ -97,4 +97,4 @@ The tools are those of the machine image: `signoff`, OpenROAD and ORFS (`$FLOW_H
 | `make layout-image` | the routed layout picture (needs xvfb) |
 | `make model`, `make model-faults` | the Murphi ordering models (needs the Debian package rumur) |
 
-`build/` holds every result, and each flow stage runs again only when the content of its inputs changes. The figures above are from commit bfc0747.
+`build/` holds every result, and each flow stage runs again only when the content of its inputs changes. The figures above are from commit bfc0747, whose flow the current commit runs unchanged apart from the picture target.
