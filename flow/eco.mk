@@ -1,13 +1,31 @@
-# ECO after detailed routing
+# ECO after detailed routing, ahead of the final stage
 # The ECO reads the router's own database (5_3_fillcell.odb, which ORFS copies to 5_route.odb) and its
 # result replaces 5_route.odb, so that ORFS's final stage, its extraction and the GDS take the repaired
 # design without change. A second run starts again from the router's database, never from its own output.
-ECO_INPUTS = flow/eco.mk flow/eco.tcl
+ECO_INPUTS = flow/eco.mk flow/eco.tcl flow/eco_edits.tcl
 
 # Slow and fast parasitics are scaled to the kit's corner decks, so the margins cover only the new nets,
 # which are timed without wires until they are routed.
-export ECO_SETUP_MARGIN ?= 0.1
-export ECO_HOLD_MARGIN ?= 0.1
+# Setup is met at every corner when the router ends, so setup repair takes only what the edits and the
+# routed extraction leave below a small margin. Every further repair is a net to reroute.
+export ECO_SETUP_MARGIN ?= 0.02
+# Hold on the SRAM inputs came out 0.005 ns short at the fast corner after routing, at the flow's margin of
+# 0.05 ns on global-route parasitics; on the routed extraction a smaller margin suffices.
+export ECO_HOLD_MARGIN ?= 0.04
+# The flow repairs at 20% on global-route parasitics; on the routed extraction a margin of 10% catches the
+# SRAM data input that came out 1% over its limit, without buffering every long net.
+export ECO_SLEW_MARGIN ?= 10
+export ECO_CAP_MARGIN ?= 10
+# the kit's default maximum transition at the slow corner (sg13g2_stdcell_slow_1p08V_125C.lib)
+export ECO_MAX_TRANSITION ?= 2.5074
+# 90% of the SRAM inputs' slew limit at the slow corner (0.595 ns in the SRAM's Liberty): above it, an SRAM
+# input gets a buffer beside its pin (flow/eco_edits.tcl)
+export ECO_SRAM_INPUT_SLEW ?= 0.535
+# delay cells on the ctl_clk mux's scan input, sized on the routed shift skew (flow/eco_edits.tcl)
+export ECO_SHIFT_BALANCE ?= 1
+# SRAM clock gates moved to register tree nets within ECO_TAP_RADIUS um (flow/eco_edits.tcl)
+export ECO_SRAM_TAPS ?= 1
+export ECO_TAP_RADIUS ?= 150
 export ECO_TNS_END_PERCENT ?= 100
 # 0 leaves setup repair unbounded
 export ECO_SETUP_ITERATIONS ?= 0

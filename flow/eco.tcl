@@ -119,6 +119,23 @@ foreach net [$block getNets] {
   }
 }
 
+# The global router tracks only the nets that change once its incremental mode has begun: nets that the
+# edits created before it began, and that legalization then left in place, had no route in the first trial.
+global_route -start_incremental
+
+# edits ahead of the repairs (flow/eco_edits.tcl)
+source [file join [file dirname $::eco_script] eco_edits.tcl]
+eco_port_buffers
+eco_sram_input_buffers
+set domains [eco_register_domains]
+if { $::env(ECO_SHIFT_BALANCE) } {
+  eco_shift_balance $domains
+}
+if { $::env(ECO_SRAM_TAPS) } {
+  eco_sram_taps $domains
+}
+report_figures edited
+
 # Registers keep their size. A larger scan flop is wider, legalization moved up to 80 of them by as much
 # as 261 um in full rows, and their clock leaf nets were then rerouted over that distance, which made
 # hold worse by 0.4 ns at the slow corner in the first trial.
@@ -134,8 +151,17 @@ foreach net [$block getNets] {
   }
 }
 
-global_route -start_incremental
-repair_design_helper
+# The flow's SDC holds every net to 0.75 ns of slew, below the kit's 2.5 ns, so that repair before routing
+# keeps gates off long wires. The io pass-through nets run 2 mm on one sg13g2_buf_16 each (runs/io-1) and
+# exceed that on purpose; buffering them here put 220 repeaters into the io corridor in the first trial.
+# The routed design is held to the kit's and the SRAMs' own limits, as sign-off holds it.
+set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+
+set design_arguments [list -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose]
+if { [env_var_equals MATCH_CELL_FOOTPRINT 1] } {
+  lappend design_arguments -match_cell_footprint
+}
+repair_design {*}$design_arguments
 
 set setup_arguments [list -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_TNS_END_PERCENT) \
   -skip_last_gasp -verbose]

@@ -51,8 +51,8 @@ route: cts
 	grep -h -A9 'Final congestion report' $(FLOW_WORK)/logs/ihp-sg13g2/keady_dmc/base/5_1_grt.log | tail -1
 	grep -h 'Total number of violations\|violations = ' $(FLOW_WORK)/logs/ihp-sg13g2/keady_dmc/base/5_2_route.log | tail -1
 
-final: route
-	$(call flow_stage,finish,route,$(FINAL_INPUTS),6_final.gds,6_1_fill.odb 6_1_fill.sdc 6_final.sdc 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds)
+final: eco
+	$(call flow_stage,finish,eco,$(FINAL_INPUTS),6_final.gds,6_1_fill.odb 6_1_fill.sdc 6_final.sdc 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds)
 
 place-report: place
 	for mode in func shift; do \
