@@ -159,30 +159,78 @@ proc eco_arrivals { pins } {
   return $arrivals
 }
 
-# skew and latest arrival of a set of clock pins
-proc eco_spread { pins } {
-  set arrivals [eco_arrivals $pins]
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  return [list [expr {$latest - [tcl::mathfunc::min {*}$arrivals]}] $latest]
-}
-
 # shift balance
 # In shift every register runs on scan_clk through the tree of its domain. The delay cells that the tree
-# stage put on the scan side of the fab_clk and io_clk muxes were sized on placement estimates, and after
-# routing the fab_clk tree reached its registers 0.26 ns later than the ctl_clk tree, which set the shift
-# skew (0.766 ns at slow). The ctl_clk mux gets delay cells on its scan input, beside the mux, until the
-# routed shift skew at the slow corner no longer falls; the latest register stays where it is, so the
-# insertion delay does not grow.
+# stage put on the scan side of the fab_clk and io_clk muxes were sized on placement estimates. After routing
+# the fab_clk tree reached its registers 0.26 ns later than the ctl_clk tree, which set the shift skew
+# (0.766 ns at slow), and its latest register stood at 2.699 ns against the 2.7 ns insertion limit.
+# First, a scan-side delay cell that sets the latest arrival is taken out. Then the ctl_clk mux gets delay
+# cells on its scan input, beside the mux, while the routed shift skew at slow falls and the ctl_clk
+# registers stay 0.1 ns ahead of the latest arrival that the trees had before these edits, on this stage's
+# extraction. In the first trials the ctl_clk tree stood 0.046 ns ahead of the fab_clk tree there and came
+# out 0.019 ns behind it, and 0.017 ns over the insertion limit, on the clock report's extraction.
+set ::eco_balance_margin 0.1
+proc eco_spread_split { domains } {
+  set ctl [eco_arrivals [dict get $domains ctl_clk]]
+  set others {}
+  dict for {domain pins} $domains {
+    if { $domain ne "ctl_clk" } {
+      lappend others {*}[eco_arrivals $pins]
+    }
+  }
+  set all [concat $ctl $others]
+  set latest [tcl::mathfunc::max {*}$all]
+  return [list [expr {$latest - [tcl::mathfunc::min {*}$all]}] $latest \
+    [tcl::mathfunc::max {*}$ctl] [tcl::mathfunc::max {*}$others]]
+}
+
 proc eco_shift_balance { domains } {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set_case_analysis 1 [get_ports test_mode]
-  set all [concat {*}[dict values $domains]]
-  set ctl_pins [dict get $domains ctl_clk]
-  lassign [eco_spread $all] start latest
+  lassign [eco_spread_split $domains] start latest
+  set start_latest $latest
+  utl::report [format "eco: shift balance: scan_clk skew %.3f ns, insertion %.3f ns at slow" $start $latest]
+
+  # scan-side delay cells that set the latest arrival
+  set removed 0
+  foreach cell [$block getInsts] {
+    if { ![regexp {^(fab|io)_scan_delay[0-9]+$} [$cell getName]] } {
+      continue
+    }
+    set in_net [[$cell findITerm A] getNet]
+    set out_net [[$cell findITerm X] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    lassign [eco_spread_split $domains] skew insertion
+    utl::report [format "eco: shift balance: without %s: scan_clk skew %.3f ns, insertion %.3f ns" \
+      [$cell getName] $skew $insertion]
+    if { $insertion < $latest - 0.02 } {
+      utl::report "eco: shift balance: [$cell getName] ([[$cell getMaster] getName]) removed"
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $out_net
+      set latest $insertion
+      incr removed
+    } else {
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out_net
+      }
+    }
+  }
+
+  # delay cells ahead of the ctl_clk mux
+  lassign [eco_spread_split $domains] best latest ctl_latest others_latest
   set mux [$block findInst u_ctl_clock_mux.u_mux]
   lassign [$mux getLocation] mux_x mux_y
-  set dbu [$block getDbUnitsPerMicron]
-  set best $start
   set added 0
   while { $added < 4 } {
     set scan_pin [$mux findITerm A1]
@@ -199,12 +247,13 @@ proc eco_shift_balance { domains } {
     set choice ""
     foreach name {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
       $cell swapMaster [[ord::get_db] findMaster $name]
-      lassign [eco_spread $all] skew insertion
-      utl::report [format "eco: shift balance trial %d %s: scan_clk skew %.3f ns, insertion %.3f ns" \
-        $added $name $skew $insertion]
-      if { $skew < $best - 0.01 && $insertion <= $latest + 0.001 } {
+      lassign [eco_spread_split $domains] skew insertion ctl_now others_now
+      utl::report [format "eco: shift balance trial %d %s: scan_clk skew %.3f ns, ctl_clk tree latest %.3f ns, others %.3f ns" \
+        $added $name $skew $ctl_now $others_now]
+      if { $skew < $best - 0.01 && $ctl_now <= $start_latest - $::eco_balance_margin } {
         set best $skew
         set choice $name
+        set ctl_latest $ctl_now
       }
     }
     if { $choice eq "" } {
@@ -218,9 +267,9 @@ proc eco_shift_balance { domains } {
     utl::report "eco: shift balance: $choice ahead of u_ctl_clock_mux.u_mux/A1"
     incr added
   }
-  set ctl_arrivals [eco_arrivals $ctl_pins]
-  utl::report [format "eco: shift balance: %d delay cells, scan_clk skew at slow %.3f to %.3f ns, ctl_clk tree latest %.3f ns" \
-    $added $start $best [tcl::mathfunc::max {*}$ctl_arrivals]]
+  lassign [eco_spread_split $domains] skew insertion
+  utl::report [format "eco: shift balance: %d cells removed, %d added, scan_clk skew at slow %.3f to %.3f ns, insertion %.3f ns, ctl_clk tree latest %.3f ns" \
+    $removed $added $start $skew $insertion $ctl_latest]
   unset_case_analysis [get_ports test_mode]
 }
 
