@@ -6,24 +6,21 @@ Its long south edge abuts the DFI 1:4 PHY.
 The fabric port and the AHB-Lite register port enter on the north edge, and the 148-bit I/O buses cross the block from west to east.
 The block is one flat level, ``keady_dmc``, with eight two-port SRAMs inside, and it is delivered as the views listed in `Hand-off views`_.
 
-Every figure below comes from signoff-3, a ``make signoff`` of commit bfc0747 from a clean checkout.
-The outline, pins, clock buffers, SRAM ties and SRAM placement are read from its final routed database, the clock trees from its clock-tree report, the timing, port and IR figures from sign-off on that database, and the scan chains from its scan shift simulation.
-Sign-off gave SIGNOFF FAIL on signoff-3, so the block is not signed off.
-Its misses are listed below, and those that reach the chip are given again where they apply.
-The run record *signoff-3* gives their causes.
+Every figure below comes from signoff-5, a ``make signoff`` from a clean checkout whose files were those of commit afef839 at every stage it ran (the run record *signoff-5* says how), unless a table names signoff-3.
+The clock trees are from its clock-tree report, the timing, port and IR figures from sign-off on its final routed database, and the scan chains from its scan shift simulation.
+The outline, pin, supply-pin, SRAM tie and SRAM placement tables were read from the final database of signoff-3. The flow before routing is the same in both runs, and the ECO stage that signoff-5 adds after routing places new cells inside the core only, and moves no port, macro, supply shape or existing cell.
+Sign-off gave SIGNOFF PASS on signoff-5, with the release bars as well, so the block is signed off.
+What remains open is listed below, and given again where it reaches the chip.
 
-.. table:: Misses of signoff-3
+.. table:: Open items of signoff-5
 
    =========================  ==========================================================================
-   check                      figure
+   item                       figure
    =========================  ==========================================================================
-   hold, fast corner, func    -0.005 ns at worst on 3 inputs of the read-return SRAMs (A_MEN and A_WEN of
-                              ``u_return_ram1``, A_DIN[2] of ``u_return_ram0``)
-   slew, slow corner          A_DIN[14] of ``u_return_ram1`` at 0.601 ns, 0.005 ns over its limit
-   port buffers               11 ``scan_in`` ports reach their chains without a port buffer
-   clock skew, shift          scan_clk 0.766 ns at slow and 0.633 ns at typical, against 0.6 ns
-   SRAM clock pins            up to 0.472 ns after the register mean of ctl_clk, at slow
+   SRAM clock pins            +0.106 to +0.309 ns from the register mean of ctl_clk at slow, against the
+                              plan's 0.1 ns; skew and hold with them included are met
    starting utilization       52.54% at the frozen outline, against 52%
+   clock routing rule         clock nets on the default rule
    =========================  ==========================================================================
 
 Port behaviour, registers and resets are specified in *Keady-DMC interface*, and the floorplan and clocking in *Keady-DMC specification*.
@@ -69,9 +66,9 @@ The platform's default tracks run the other way round (Metal2 at 0.42 um, Metal3
    east    296    M3     y 631.68 to 987.00          1.20 um       148 in, 148 out
    ======  =====  =====  ==========================  ============  ===============
 
-Each input that reaches logic meets a port buffer beside its pin, and each output is driven by a buffer beside its pin.
-In signoff-3 sign-off found 11 of the 16 ``scan_in`` ports without a port buffer, and five of them (``scan_in[6]`` to ``scan_in[9]`` and ``scan_in[14]``) reach the scan input of the first flop of their chain directly.
-Six of the ``scan_out`` ports are driven by their test_mode gate, and ``dfi_wrdata_mask`` is driven by tie cells.
+Each input that reaches logic meets a port buffer beside its pin, and each output that switches is driven by a buffer beside its pin; sign-off found no port without one in signoff-5.
+The ECO stage added the buffers of 11 scan ports (``scan_in[6]`` to ``scan_in[9]``, ``scan_in[14]``, and ``scan_out[6]`` to ``scan_out[9]``, ``scan_out[13]`` and ``scan_out[14]``), whose chains are stitched after the flow buffers its ports.
+``dfi_wrdata_mask`` is driven by tie cells.
 The 10 inputs that no logic reads (for example ``ahb_htrans[0]`` and ``dfi_phyupd_type``) end at their pins.
 Each of the 592 I/O pass-through nets has one sg13g2_buf_16 driver.
 On an input it is the port buffer, and on an output it is a repeater beside the output register, whose net crosses the block to a sg13g2_buf_4 at the pin.
@@ -157,15 +154,15 @@ The pitch of the crossings adds little drop along the pins.
 At the mean current of 3.2 mA a pin (111 mA at 1.2 V over 35 VDD pins, taken as spread evenly over 1100 um of TopMetal1 at 0.021 ohm/sq), crossings 200 um apart add about 0.1 mV midway between them, and crossings only at the north and south ends add about 4.2 mV (0.35%).
 These two figures are estimates, not measurements.
 
-In signoff-3, sign-off measured the static drop inside the block with ideal supplies over the whole length of every TopMetal1 pin, at the typical corner with the power of the throughput workload (132.9 mW).
+In signoff-5, sign-off measured the static drop inside the block with ideal supplies over the whole length of every TopMetal1 pin, at the typical corner with the power of the throughput workload (132.7 mW).
 The limit is 3% of 1.2 V on each rail for the block and the chip together, because their drops add, and the rest is left to the chip.
 
-.. table:: Static IR drop in signoff-3 and the part left to the chip
+.. table:: Static IR drop in signoff-5 and the part left to the chip
 
    =====  ======================  =========================  ==================================
    rail   block (measured)        worst point (um)           left to the chip, at the pins
    =====  ======================  =========================  ==================================
-   VSS    2.39 mV (0.199%)        990.0, 721.6               33.6 mV (2.80%)
+   VSS    1.95 mV (0.163%)        979.4, 638.8               34.1 mV (2.84%)
    VDD    3.48 mV (0.290%)        2699.8, 906.7              32.5 mV (2.71%)
    =====  ======================  =========================  ==================================
 
@@ -194,33 +191,32 @@ Insertion is the latest arrival at any sink (register or SRAM clock pin) after t
 The figures are late arrivals with the 5% derate of the constraints, on the flow's own extraction (``make clock-report``).
 The targets are 2.7 ns of insertion and 0.6 ns of skew per domain in both modes, SRAM clock pins included.
 
-.. table:: Clock trees of signoff-3 (ns)
+.. table:: Clock trees of signoff-5 (ns)
 
    =====  ======  ============  =====  =========  =====  =====  ===================  ==========================
    mode   corner  clock         sinks  insertion  mean   skew   SRAM pins from mean  against 2.7 and 0.6 ns
    =====  ======  ============  =====  =========  =====  =====  ===================  ==========================
-   func   slow    ``ctl_clk``   6283   2.513      2.041  0.590  +0.206 to +0.472     met
-   func   slow    ``fab_clk``   1803   2.563      2.175  0.558  -0.169 to +0.259     met
-   func   slow    ``io_clk``    298    1.987      1.948  0.063                       met
-   func   typ     ``ctl_clk``   6283   1.738      1.357  0.476  +0.130 to +0.382     met
-   func   typ     ``fab_clk``   1803   1.831      1.490  0.500  -0.158 to +0.238     met
-   func   typ     ``io_clk``    298    1.354      1.334  0.043                       met
-   func   fast    ``ctl_clk``   6283   1.296      0.970  0.407  +0.091 to +0.326     met
-   func   fast    ``fab_clk``   1803   1.397      1.090  0.445  -0.138 to +0.214     met
-   func   fast    ``io_clk``    298    0.995      0.976  0.042                       met
-   shift  slow    ``scan_clk``  8368   2.699      2.118  0.766                       skew missed
-   shift  typ     ``scan_clk``  8368   1.906      1.417  0.633                       skew missed
-   shift  fast    ``scan_clk``  8368   1.449      1.025  0.544                       met
+   func   slow    ``ctl_clk``   6283   2.405      2.037  0.485  +0.106 to +0.309     met
+   func   slow    ``fab_clk``   1803   2.573      2.181  0.580  -0.188 to +0.262     met
+   func   slow    ``io_clk``    298    2.001      1.962  0.062                       met
+   func   typ     ``ctl_clk``   6283   1.660      1.353  0.400  +0.061 to +0.241     met
+   func   typ     ``fab_clk``   1803   1.841      1.496  0.515  -0.170 to +0.242     met
+   func   typ     ``io_clk``    298    1.365      1.346  0.042                       met
+   func   fast    ``ctl_clk``   6283   1.234      0.967  0.347  +0.036 to +0.194     met
+   func   fast    ``fab_clk``   1803   1.407      1.097  0.457  -0.146 to +0.218     met
+   func   fast    ``io_clk``    298    1.005      0.987  0.041                       met
+   shift  slow    ``scan_clk``  8368   2.521      2.155  0.542                       met
+   shift  typ     ``scan_clk``  8368   1.792      1.441  0.468                       met
+   shift  fast    ``scan_clk``  8368   1.375      1.042  0.424                       met
    =====  ======  ============  =====  =========  =====  =====  ===================  ==========================
 
-signoff-3 therefore met every insertion target and the skew target of every functional clock, and missed the skew target of scan_clk in shift at the slow and typical corners.
-In shift the fab tree below scan_clk is 0.26 ns later on average than the ctl tree (mean 2.310 against 2.051 ns at slow), and that sets the skew of scan_clk.
-At slow the three trees below scan_clk reach 2.423 ns (ctl), 2.699 ns (fab) and 2.426 ns (io), with 0.490, 0.522 and 0.063 ns of skew within each tree.
+signoff-5 therefore met every insertion and skew target in both modes.
+In shift the ECO stage took the two delay cells off the scan side of the fab_clk mux and put one ahead of the ctl_clk mux, so that the three trees below scan_clk reach 2.521 ns (ctl), 2.508 ns (fab) and 2.441 ns (io) at slow, with 0.485, 0.529 and 0.062 ns of skew within each tree (signoff-3: 0.766 ns of skew over the three).
 *Keady-DMC specification*, section Clocks and scan, places each SRAM clock pin at the register mean of its domain.
-In signoff-3 the SRAM clock pins of ctl_clk arrive 0.206 to 0.472 ns after that mean at slow, and the latest of them sets the insertion delay of ctl_clk.
+In signoff-5 the SRAM clock pins of ctl_clk arrive 0.106 to 0.309 ns after that mean at slow, and those of fab_clk 0.188 ns before to 0.262 ns after it; the ECO moved 5 of the 16 SRAM clock gates to earlier taps.
 Hold at the SRAM inputs is repaired against these late clocks.
 The sinks of ctl_clk and fab_clk include the 8 SRAM clock pins of each domain, and scan_clk has none, because the SRAM clocks stop in shift.
-Register clock pins reached at most 126.5 ps of slew at the typical corner against 150 ps, so sign-off found none over.
+Register clock pins reached at most 128.2 ps of slew at the typical corner against 150 ps, so sign-off found none over.
 On the other pins of the trees (buffers, gates and muxes) the clock-tree report gives at most 0.589 ns at slow, at ``clock_split_2248721/A``.
 
 The chip can rely on the DFI and fabric budgets only where the PHY and the fabric clock their registers at the mean arrival of the matching domain, at each corner.
@@ -247,54 +243,54 @@ An input delay is the time after that edge at which the outside drives the pin, 
    ====================  =========================================  ==========  ================  ================  ========================
 
 The driver and load stand for the chip's side, and the block's own port buffer is inside the budget.
-In signoff-3, 11 of the 16 ``scan_in`` ports have no port buffer, so the chip's driver on them sees the route to the chain itself, and on five of them the scan input of the first flop.
+Since signoff-5 every ``scan_in`` and ``scan_out`` port has its port buffer too, so the chip's driver sees only that buffer's input.
 On the I/O pass-through, the budget on each side covers the path between the pin and its register through the one sg13g2_buf_16 of the net (and the sg13g2_buf_4 at an output pin).
 
 Setup uncertainty is 0.225 ns on ctl_clk, 0.3 ns on fab_clk, 0.375 ns on io_clk and 1.2 ns on scan_clk, and hold uncertainty is 0.05 ns on each.
 Cells and nets are derated by 5% early and late.
 
-.. table:: Mean register arrival after the clock pin in signoff-3, as sign-off computed it for the budgets (ns)
+.. table:: Mean register arrival after the clock pin in signoff-5, as sign-off computed it for the budgets (ns)
 
    ==========  ============  ===========  ============  =============================
    corner      ``ctl_clk``   ``fab_clk``  ``io_clk``    ``scan_clk`` (shift)
    ==========  ============  ===========  ============  =============================
-   slow        1.994         2.152        1.928         2.073
-   typical     1.291         1.418        1.270         1.349
-   fast        0.895         0.989        0.885         0.943
+   slow        1.990         2.159        1.943         2.107
+   typical     1.288         1.424        1.281         1.372
+   fast        0.893         0.995        0.894         0.959
    ==========  ============  ===========  ============  =============================
 
-These means come from sign-off's own extraction and lie up to 0.10 ns below the means of the clock-tree report above.
-Every register on a port path lies within 0.085 ns of the mean for ctl_clk, 0.267 ns for fab_clk and 0.042 ns for io_clk at every corner, and within 0.467 ns for scan_clk, each at slow.
+These means come from sign-off's own extraction and lie up to 0.05 ns below the means of the clock-tree report above.
+Every register on a port path lies within 0.085 ns of the mean for ctl_clk, 0.276 ns for fab_clk and 0.042 ns for io_clk at every corner, and within 0.370 ns for scan_clk, each at slow.
 
-.. table:: Worst port slack of signoff-3 in func, by sign-off's timing (ns)
+.. table:: Worst port slack of signoff-5 in func, by sign-off's timing (ns)
 
    ====================  ===================  ===========================  ===================  ===========================
    interface             input setup, slow    input hold, worst corner     output setup, slow   output hold, worst corner
    ====================  ===================  ===========================  ===================  ===========================
-   DFI                   2.645                0.364 (fast)                 2.428                0.009 (fast)
-   fabric port           0.892                0.504 (fast)                 3.891                0.648 (fast)
-   AHB-Lite              0.515                0.344 (slow)                 3.897                0.727 (fast)
-   ``io_to_l2``          3.142                0.433 (fast)                 3.590                0.652 (fast)
-   ``l2_to_io``          3.316                0.427 (fast)                 3.232                0.640 (fast)
+   DFI                   2.628                0.364 (fast)                 2.442                0.018 (fast)
+   fabric port           0.891                0.502 (fast)                 3.898                0.646 (fast)
+   AHB-Lite              0.540                0.345 (slow)                 3.889                0.729 (fast)
+   ``io_to_l2``          3.141                0.432 (fast)                 3.599                0.652 (fast)
+   ``l2_to_io``          3.313                0.427 (fast)                 3.230                0.643 (fast)
    ====================  ===================  ===========================  ===================  ===========================
 
 Every port path met its budget in func at every corner.
-The smallest margins are the output hold of ``dfi_wrdata[2]`` at fast (0.009 ns) and the input setup from ``ahb_haddr[8]`` to a bit of ``ahb_hrdata`` at slow (0.515 ns), where logic lies between the pin and its first flop.
+The smallest margins are the output hold of ``dfi_wrdata[213]`` at fast (0.018 ns) and the input setup from ``ahb_haddr[8]`` to a bit of ``ahb_hrdata`` at slow (0.540 ns), where logic lies between the pin and its first flop.
 For inputs the figures are the worst path of each endpoint as sign-off lists them, so a port path to an endpoint whose worst path starts inside the block is not counted.
 The reset inputs are bounded separately, as given in `Resets`_.
 
-.. table:: Worst port slack of signoff-3 in shift, by sign-off's timing (ns)
+.. table:: Worst port slack of signoff-5 in shift, by sign-off's timing (ns)
 
    ====================  ===================  ===========================  ===================  ===========================
    interface             input setup, slow    input hold, worst corner     output setup, slow   output hold, worst corner
    ====================  ===================  ===========================  ===================  ===========================
-   DFI                   26.696               0.495 (fast)                 26.626               0.277 (fast)
-   fabric port           24.691               0.403 (fast)                 27.279               0.243 (fast)
-   AHB-Lite              24.314               0.142 (slow)                 27.286               0.322 (fast)
-   ``io_to_l2``          26.847               0.373 (slow)                 26.794               0.349 (fast)
-   ``l2_to_io``          27.021               0.368 (slow)                 26.436               0.337 (fast)
-   ``scan_in``           27.349               0.296 (fast)
-   ``scan_out``                                                            27.036               0.207 (fast)
+   DFI                   26.736               0.465 (fast)                 26.573               0.311 (fast)
+   fabric port           24.479               0.495 (fast)                 27.516               0.156 (fast)
+   AHB-Lite              24.129               0.350 (fast)                 27.508               0.239 (fast)
+   ``io_to_l2``          26.826               0.390 (slow)                 26.824               0.343 (fast)
+   ``l2_to_io``          26.998               0.385 (slow)                 26.455               0.335 (fast)
+   ``scan_in``           27.426               0.307 (fast)
+   ``scan_out``                                                            27.160               0.279 (fast)
    ====================  ===================  ===========================  ===================  ===========================
 
 In shift every port path met its budget at every corner.
@@ -338,18 +334,17 @@ port                func     shift          notes
 ``test_mode``       0        1              selects scan_clk at the test muxes, bypasses the reset synchronizers
 ``scan_en``         0        1              selects the scan input of every flop, stops the SRAM clocks
 ``scan_clk``        static   25 MHz         no function outside test mode
-``scan_in[15:0]``   0        chain inputs   the functional constraints set them to 0, so the chip must hold them low,
-                                               and 11 have no port buffer in signoff-3
+``scan_in[15:0]``   0        chain inputs   the functional constraints set them to 0, so the chip must hold them low
 ``scan_out[15:0]``  0        chain outputs  last flop of each chain gated by ``test_mode``
 ==================  =======  =============  ====================================================================
 
 The test muxes are plain multiplexers (sg13g2_mux2_2), so test_mode must change only while the clocks are stopped or every reset is asserted.
 During shift the tester must hold the three resets high, because in test mode they reach the flops directly.
-Capture (test_mode at 1, scan_en at 0) was not timed in signoff-3, because the specification names only the functional and shift modes.
+Capture (test_mode at 1, scan_en at 0) was not timed in signoff-5, because the specification names only the functional and shift modes.
 The chip's test flow must time it before capture patterns are used.
 
 Each chain lies inside one clock tree, so shift needs no lockup latch.
-The lengths below come from ``make scan-sim`` on the final netlist of signoff-3, which flushed all 16 chains (8,368 flops), and the final floorplan check traced the same 16 complete chains in the final database.
+The lengths below come from ``make scan-sim`` on the final netlist of signoff-5, which flushed all 16 chains (8,368 flops), and the final floorplan check traced the same 16 complete chains in the final database.
 
 =============  ==========  =============
 chains         tree        flops each
@@ -422,12 +417,12 @@ They are generated and are not kept in the repository.
 - SPEF at each corner.
 - SDC of func and of shift.
 
-The views describe the run that built them, which need not be signoff-3.
+The views describe the run that built them; those of signoff-5 are listed in the README with their figures.
 
 What sign-off did not check
 ---------------------------
 
-These items were not covered by sign-off in signoff-3, or rest on an abstract or a typical-only model.
+These items were not covered by sign-off in signoff-5, or rest on an abstract or a typical-only model.
 
 =====================  =======================================================================================================
 area                   what was left out
@@ -443,12 +438,13 @@ routing                The router's own checker skips some LEF58_ENCLOSURE rules
 IR drop                Static only, with ideal supplies along every TopMetal1 pin, at the typical corner with power from a
                        simulation without cell delays (glitch power left out). Each SRAM's current enters at its Metal4
                        supply pins from its abstract. No dynamic drop was analysed.
-power                  132.9 mW at the typical corner only, from the same simulation. This figure is an estimate.
+power                  132.7 mW at the typical corner only, from the same simulation. This figure is an estimate.
 SRAM timing            The fast corner pairs the cells at -40 C with the kit's SRAM model at -55 C, the only fast
                        SRAM model in the kit.
 capture                Not timed, as given in `Test`_.
 equivalence            Compared with scan_en and test_mode at 0, so the scan paths and ``scan_out`` were not compared.
 crossings              Structure only, in func. Gray coding, pulse widths and data stability were left to the testbench,
                        and paths inside the SRAMs between their two clocks were not seen.
-ECO                    The ECO stage was not run on this database.
+ECO                    The ECO stage repaired on the flow's own extraction (its rules scaled by the kit's corner factors);
+                       sign-off then judged the result on its own extraction.
 =====================  =======================================================================================================
