@@ -29,9 +29,10 @@ signoff-3  bfc0747  sign-off   +0.252 ns    0            +0.515 ns    -0.005 ns 
 signoff-4  054e754  global rt  --           --           --           --         GRT-0232  --   --
 eco-2      afef839  eco        --           --           --           +0.017 ns  --        --   see record
 signoff-5  afef839  sign-off   +0.317 ns    0            --           +0.018 ns  0         0    1,229,084 um2 cells
+signoff-6  afef839  sign-off   +0.317 ns    0            --           +0.018 ns  0         0    1,229,084 um2 cells
 =========  =======  =========  ===========  ===========  ===========  =========  ========  ===  ==================
 
-eco-2 is four trials of the ECO stage on signoff-3's routed database; its hold is sign-off's on trial D, and the record gives each trial's figures. signoff-5 ran at 7 threads in a clean clone of b90539e, updated to afef839 during detailed routing (afef839 changes only the ECO stage's edit script); its fab_clk WNS is not given, since sign-off reports the worst over all clocks, which is a fab_clk to ctl_clk crossing under its bounded maximum delay.
+eco-2 is four trials of the ECO stage on signoff-3's routed database; its hold is sign-off's on trial D, and the record gives each trial's figures. signoff-5 ran at 7 threads in a clean clone of b90539e, updated to afef839 during detailed routing (afef839 changes only the ECO stage's edit script); signoff-6 is the same at 7 threads in a clean clone of afef839, with the same figures. Their fab_clk WNS is not given, since sign-off reports the worst over all clocks, which is a fab_clk to ctl_clk crossing under its bounded maximum delay.
 signoff-3 ran at 7 threads in a clean clone of bfc0747, and a build at 8 threads, resumed at global route after bfc0747, gave the same figures; its overflow is after the repairs at global route (the first route had 2). io-1 is the global-route trial of one sg13g2_buf_16 per io net on the placement of signoff-2, without a clock tree.
 place-8, signoff-2 and ci-6f86 use the fitted wire RC of runs/parasitics-1, and their slack is from ``make check-place-timing`` (the same timing as ``make place-report``, slow corner, mode func). signoff-2 stopped in global route: its hold is the flow's own figure after the tree, and its overflow that of the first global route; ci-6f86 is the placement of the CI run at 6f86259, at 6 threads.
 

@@ -11,7 +11,7 @@ The specification is in `doc/plan.rst` (structure, sizes and margins), `doc/inte
 
 ## Release 1.0
 
-Release 1.0 is commit afef839 with the records that follow it. The design is signed off: `make signoff` gave SIGNOFF PASS (29 checks passed, 5 not applicable) in signoff-5, and `signoff run signoff/keady_dmc.toml --release` on the same results gave SIGNOFF PASS (30 passed). signoff-5 is a clean clone of b90539e, updated to afef839 while it routed; afef839 changes only `flow/eco_edits.tcl`, which the ECO stage reads after routing, so every stage ran the files of afef839 (runs/signoff-5). signoff-6, a `make signoff` of a clean clone of afef839, is recorded in runs/signoff-6.
+Release 1.0 is commit afef839 with the records that follow it. The design is signed off: `make signoff` gave SIGNOFF PASS (29 checks passed, 5 not applicable) in signoff-5, and `signoff run signoff/keady_dmc.toml --release` on the same results gave SIGNOFF PASS (30 passed). signoff-5 is a clean clone of b90539e, updated to afef839 while it routed; afef839 changes only `flow/eco_edits.tcl`, which the ECO stage reads after routing, so every stage ran the files of afef839 (runs/signoff-5). signoff-6, one `make signoff` of a clean clone of afef839, gave SIGNOFF PASS with the same sign-off figures and project checks (runs/signoff-6), and release 1.0 rests on it.
 
 Of the project's own checks in `make signoff`, the scan shift simulation, the four-state reset simulation, the clock-tree report, the hold-buffer report and the select-loop report pass. The final floorplan check fails on the starting utilization, 52.54% at the frozen outline against 52%; this miss is listed in `signoff/pending` and below. The SRAM clock pins still land up to 0.31 ns after the register mean, against the plan's 0.1 ns, which no check fails but the plan's review case R19 counts as open.
 
@@ -67,7 +67,7 @@ Open (each in `signoff/pending` with its figure):
 - The SRAM clock pins land up to 0.31 ns after the register mean of ctl_clk, against the plan's 0.1 ns (R19). The ECO moved 5 of the 16 SRAM clock gates to earlier taps; the others have no earlier tap within 150 um. Skew and hold with these pins included are met.
 - Clock nets are routed on the default rule: with a double-width rule the router still took it off 12 nets, in the crowded fab strip.
 - Mutant survivors: an inverted SRAM write clock, which no zero-delay simulation can see; unreset synchronizer and buffer-state flops and one read-slot counter bit, whose effects (a shifted first configuration apply, lower throughput within the target, a read delayed by a cycle) no rule of the specification fixes; and refresh due before initialization, which is equivalent.
-- Weaknesses: DFI output hold has 0.018 ns of margin at fast; the flow's incremental global route after repair stops on any overflow, and it did so in signoff-4; detailed routing is not repeatable to the via between builds (signoff-3 and signoff-5 routed the same global route with 540,949 and 540,750 vias), so figures of two builds differ by picoseconds; the loop scripts count every path into a scheduler register as the loop.
+- Weaknesses: DFI output hold has 0.018 ns of margin at fast; the flow's incremental global route after repair stops on any overflow, and it did so in signoff-4; detailed routing is not repeatable to the via between builds (signoff-3 and signoff-5 routed the same global route with 540,949 and 540,750 vias; signoff-6 matched signoff-5), so figures of two builds differ by picoseconds; the loop scripts count every path into a scheduler register as the loop.
 
 ## Use
 
