@@ -27,6 +27,11 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/flow/synth_canonicalize.tcl
 export ABC_AREA = 1
+# Carry chains take Yosys's own Brent-Kung map, not the flow's default Kogge-Stone map (its -extra-map),
+# which took 8,440 um2 more of cells and set the starting utilization at 52.54%, outside the floorplan
+# check's band at the frozen outline. The setting must not be empty, so it names the top, as the flow's
+# hierarchy step does already.
+export SYNTH_OPERATIONS_ARGS = -top $(DESIGN_NAME)
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_REPEATABLE_BUILD = 1
 
