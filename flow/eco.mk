@@ -21,6 +21,14 @@ export ECO_MAX_TRANSITION ?= 2.5074
 # 90% of the SRAM inputs' slew limit at the slow corner (0.595 ns in the SRAM's Liberty): above it, an SRAM
 # input gets a buffer beside its pin (flow/eco_edits.tcl)
 export ECO_SRAM_INPUT_SLEW ?= 0.535
+# leaf buffers whose latest register lies more than ECO_LEAF_SKEW ns after the domain's earliest register
+# move to an earlier tree net within ECO_LEAF_RADIUS um (flow/eco_edits.tcl). The clock report's limit is
+# 0.6 ns; the 0.1 ns between covers the ECO's extraction, which read the trees up to 0.1 ns apart from the
+# clock report's (runs/eco-2). The late leaves hang 250 to 665 um from the branch buffer that feeds them, so
+# a tap within 350 um is no longer a wire than the one they have.
+export ECO_LEAF_TAPS ?= 1
+export ECO_LEAF_SKEW ?= 0.5
+export ECO_LEAF_RADIUS ?= 350
 # delay cells on the ctl_clk mux's scan input, sized on the routed shift skew (flow/eco_edits.tcl)
 export ECO_SHIFT_BALANCE ?= 1
 # SRAM clock gates moved to register tree nets within ECO_TAP_RADIUS um (flow/eco_edits.tcl)

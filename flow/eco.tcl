@@ -128,6 +128,9 @@ source [file join [file dirname $::eco_script] eco_edits.tcl]
 eco_port_buffers
 eco_sram_input_buffers
 set domains [eco_register_domains]
+if { $::env(ECO_LEAF_TAPS) } {
+  eco_leaf_taps $domains
+}
 if { $::env(ECO_SHIFT_BALANCE) } {
   eco_shift_balance $domains
 }

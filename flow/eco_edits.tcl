@@ -273,23 +273,11 @@ proc eco_shift_balance { domains } {
   unset_case_analysis [get_ports test_mode]
 }
 
-# SRAM clock taps
-# The tree stage hangs each SRAM clock gate on the register tree net whose placement-estimated arrival
-# puts the SRAM clock pin at the register mean. After routing the SRAM clock pins of the ctl_clk domain
-# landed 0.21 to 0.47 ns after that mean, which costs setup on the SRAM read paths and hold on their
-# inputs. Each gate whose SRAM pin is more than 0.1 ns from the routed mean moves to the register tree net,
-# within ECO_TAP_RADIUS um of it and with fewer than 8 loads, whose routed arrival comes closest to the
-# mean less the gate's own delay.
-proc eco_sram_taps { domains } {
+# clock taps
+# Tree nets that can take one more load: driven by a buffer, with fewer than 8 loads (the kit's fanout limit
+# is 8), on one clock. Each tap is {net clock arrival x y}, its arrival that of its driver's output.
+proc eco_clock_taps { } {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set radius [expr {$::env(ECO_TAP_RADIUS) * $dbu}]
-  set_case_analysis 0 [get_ports test_mode]
-  set means [dict create]
-  dict for {domain pins} $domains {
-    set arrivals [eco_arrivals $pins]
-    dict set means $domain [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  }
   set taps {}
   foreach net [$block getNets] {
     if { [$net getSigType] ne "CLOCK" } {
@@ -313,6 +301,162 @@ proc eco_sram_taps { domains } {
       lappend taps [list $net [get_name [lindex $clocks 0]] [eco_arrival $pin_name] {*}[[$driver getInst] getLocation]]
     }
   }
+  return $taps
+}
+
+# The tap of the domain within radius um of x y, other than the nets in skip, whose arrival comes closest
+# to target, if it is at least 0.05 ns closer than error; else "".
+proc eco_best_tap { taps domain x y radius target error skip } {
+  set radius [expr {$radius * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set best ""
+  set best_error $error
+  foreach tap $taps {
+    lassign $tap net clock arrival tap_x tap_y
+    if { $clock ne $domain || $net in $skip || abs($tap_x - $x) + abs($tap_y - $y) > $radius } {
+      continue
+    }
+    set tap_error [expr {abs($arrival - $target)}]
+    if { $tap_error < $best_error - 0.05 } {
+      set best_error $tap_error
+      set best $tap
+    }
+  }
+  return $best
+}
+
+# A tree net left without loads loses its buffer, from the leaf upward. Returns the nets destroyed.
+proc eco_drop_unloaded { net } {
+  set destroyed {}
+  while { $net ne "NULL" } {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if { $loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq ""
+         || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+      break
+    }
+    set upstream [[$driver findITerm A] getNet]
+    utl::report "eco: tree buffer [$driver getName] left without loads, removed"
+    odb::dbInst_destroy $driver
+    lappend destroyed $net
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+  return $destroyed
+}
+
+# taps without the nets destroyed
+proc eco_live_taps { taps destroyed } {
+  set live {}
+  foreach tap $taps {
+    if { [lindex $tap 0] ni $destroyed } {
+      lappend live $tap
+    }
+  }
+  return $live
+}
+
+# domain means of the register clock pins
+proc eco_means { domains } {
+  set means [dict create]
+  dict for {domain pins} $domains {
+    set arrivals [eco_arrivals $pins]
+    dict set means $domain [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return $means
+}
+
+# late leaf taps
+# The tree stage clusters registers by placement, and a few leaf buffers end up far from the branch that
+# feeds them. In the build of the Brent-Kung netlist two ctl_clk leaves hung from one level-7 buffer 250
+# and 665 um to their south, through a clock_split buffer each, and their registers came 2.43 and 2.46 ns
+# after the clock edge at slow, while the earliest registers came at 1.79 ns: a skew of 0.667 ns against
+# the limit of 0.6 ns in the clock report. Each leaf buffer whose latest register lies more than
+# ECO_LEAF_SKEW ns after the domain's earliest register moves to the tree net within ECO_LEAF_RADIUS um
+# whose routed arrival brings its registers closest to the domain mean.
+proc eco_leaf_taps { domains } {
+  set block [ord::get_db_block]
+  set_case_analysis 0 [get_ports test_mode]
+  set means [eco_means $domains]
+  set taps [eco_clock_taps]
+  set moved 0
+  dict for {domain pins} $domains {
+    set arrivals [eco_arrivals $pins]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set limit [expr {$earliest + $::env(ECO_LEAF_SKEW)}]
+    # latest register of each leaf buffer
+    set leaves [dict create]
+    foreach pin $pins arrival $arrivals {
+      if { $arrival <= $limit } {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] } {
+          set leaf [$iterm getInst]
+          if { ![dict exists $leaves $leaf] || [dict get $leaves $leaf] < $arrival } {
+            dict set leaves $leaf $arrival
+          }
+        }
+      }
+    }
+    dict for {leaf latest} $leaves {
+      set input [$leaf findITerm A]
+      set output_net [[$leaf findITerm X] getNet]
+      set input_arrival [eco_arrival [$leaf getName]/A]
+      # the input arrival that puts the leaf's latest register at the domain mean
+      set target [expr {$input_arrival - ($latest - [dict get $means $domain])}]
+      lassign [$leaf getLocation] x y
+      set best [eco_best_tap $taps $domain $x $y $::env(ECO_LEAF_RADIUS) $target [expr {$input_arrival - $target}] \
+        [list [$input getNet] $output_net]]
+      if { $best eq "" || [lindex $best 2] >= $input_arrival } {
+        utl::report [format "eco: leaf %s latest %.3f ns, %.3f ns after the %s earliest, no earlier tap within reach" \
+          [$leaf getName] $latest [expr {$latest - $earliest}] $domain]
+        continue
+      }
+      set old_net [$input getNet]
+      $input disconnect
+      $input connect [lindex $best 0]
+      incr moved
+      utl::report [format "eco: leaf %s latest %.3f ns, %.3f ns after the %s earliest, moved from %s to %s (%.3f ns expected)" \
+        [$leaf getName] $latest [expr {$latest - $earliest}] $domain [$old_net getName] [[lindex $best 0] getName] \
+        [expr {$latest - $input_arrival + [lindex $best 2]}]]
+      set taps [eco_live_taps $taps [eco_drop_unloaded $old_net]]
+      # the tap has one load more; at 8 it takes no other
+      set index [lsearch -exact -index 0 $taps [lindex $best 0]]
+      set loads 0
+      foreach iterm [[lindex $best 0] getITerms] {
+        if { ![$iterm isOutputSignal] } {
+          incr loads
+        }
+      }
+      if { $loads >= 8 } {
+        set taps [lreplace $taps $index $index]
+      }
+    }
+  }
+  unset_case_analysis [get_ports test_mode]
+  utl::report "eco: late leaf taps: $moved leaves moved"
+}
+
+# SRAM clock taps
+# The tree stage hangs each SRAM clock gate on the register tree net whose placement-estimated arrival
+# puts the SRAM clock pin at the register mean. After routing the SRAM clock pins of the ctl_clk domain
+# landed 0.21 to 0.47 ns after that mean, which costs setup on the SRAM read paths and hold on their
+# inputs. Each gate whose SRAM pin is more than 0.1 ns from the routed mean moves to the register tree net,
+# within ECO_TAP_RADIUS um of it and with fewer than 8 loads, whose routed arrival comes closest to the
+# mean less the gate's own delay.
+proc eco_sram_taps { domains } {
+  set block [ord::get_db_block]
+  set_case_analysis 0 [get_ports test_mode]
+  set means [eco_means $domains]
+  set taps [eco_clock_taps]
   set moved 0
   foreach icg [$block getInsts] {
     if { ![regexp {^u_[a-z]+_ram[0-9]\.u_(read|write)_gate\.u_icg$} [$icg getName]] } {
@@ -335,19 +479,8 @@ proc eco_sram_taps { domains } {
     set gate_delay [expr {[eco_arrival $sram_pin] - [eco_arrival [$icg getName]/CLK]}]
     set target [expr {$mean - $gate_delay}]
     lassign [$icg getLocation] icg_x icg_y
-    set best ""
-    set best_error [expr {abs($offset)}]
-    foreach tap $taps {
-      lassign $tap net clock arrival x y
-      if { $clock ne $domain || $net eq [$clock_pin getNet] || abs($x - $icg_x) + abs($y - $icg_y) > $radius } {
-        continue
-      }
-      set error [expr {abs($arrival - $target)}]
-      if { $error < $best_error - 0.05 } {
-        set best_error $error
-        set best $tap
-      }
-    }
+    set best [eco_best_tap $taps $domain $icg_x $icg_y $::env(ECO_TAP_RADIUS) $target [expr {abs($offset)}] \
+      [list [$clock_pin getNet]]]
     if { $best eq "" } {
       utl::report [format "eco: sram clock %s %+.3f ns from the %s mean, no closer tap within reach" \
         $sram_pin $offset $domain]
@@ -360,28 +493,7 @@ proc eco_sram_taps { domains } {
     utl::report [format "eco: sram clock %s %+.3f ns from the %s mean, moved from %s to %s (%+.3f ns expected)" \
       $sram_pin $offset $domain [$old_net getName] [[lindex $best 0] getName] \
       [expr {[lindex $best 2] - $target}]]
-    # a tree net left without loads loses its buffer, from the leaf upward
-    set net $old_net
-    while { $net ne "NULL" } {
-      set driver ""
-      set loads 0
-      foreach iterm [$net getITerms] {
-        if { [$iterm isOutputSignal] } {
-          set driver [$iterm getInst]
-        } else {
-          incr loads
-        }
-      }
-      if { $loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq ""
-           || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
-        break
-      }
-      set upstream [[$driver findITerm A] getNet]
-      utl::report "eco: tree buffer [$driver getName] left without loads, removed"
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
-      set net $upstream
-    }
+    set taps [eco_live_taps $taps [eco_drop_unloaded $old_net]]
   }
   unset_case_analysis [get_ports test_mode]
   utl::report "eco: sram clock taps: $moved gates moved"
