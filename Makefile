@@ -16,7 +16,7 @@ help:
 	@echo "make place       synthesis, floorplan and placement (flow/flow.mk)"
 	@echo "make cts         clock trees, with setup and hold repair after them"
 	@echo "make route       global and detailed routing with antenna repair and fill cells"
-	@echo "make eco         port buffers, shift balance, SRAM clock taps and repair on the routed database's extraction"
+	@echo "make eco         port buffers, late clock leaves, shift balance, SRAM clock taps and repair on the routed database's extraction"
 	@echo "make final       final database, extracted parasitics and GDS, after the ECO"
 	@echo "make handoff     GDS, LEF, Liberty, netlists, SPEF and SDC for the chip in build/handoff, each read back"
 	@echo "make clock-report  insertion delay and skew per domain, corner and mode"

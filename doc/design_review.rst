@@ -93,19 +93,19 @@ Rows R1 to R9 came from the first review, rows R10 to R15 from a second reading 
      - A tree pin held to 150 ps at typical reaches about 230 ps at slow, and a tree that meets 2.2 ns at typical came to about 3.15 ns at slow.
      - serious
      - The trees are built from the slow library and judged at slow, every tree pin is planned at about 130 ps at typical, and far loads of slow tree nets get a strong buffer per group.
-     - ``make clock-report`` at every corner and in both modes, which also reports the tree-pin slew; after the tree in signoff-2 (placement parasitics), 64 of 9,971 tree pins were over 130 ps at typical, worst 0.236 ns; routed in signoff-3, 48 of 10,203 tree pins were over 130 ps at typical (worst 0.552 ns, on a split buffer's input) while every register clock pin stayed under 150 ps; in signoff-5, 42 of 10,199 (worst 0.551 ns, the same pin) with every register clock pin at most 128.2 ps, so this stays open
+     - ``make clock-report`` at every corner and in both modes, which also reports the tree-pin slew; after the tree in signoff-2 (placement parasitics), 64 of 9,971 tree pins were over 130 ps at typical, worst 0.236 ns; routed in signoff-3, 48 of 10,203 tree pins were over 130 ps at typical (worst 0.552 ns, on a split buffer's input) while every register clock pin stayed under 150 ps; in signoff-5, 42 of 10,199 (worst 0.551 ns, the same pin) with every register clock pin at most 128.2 ps; in signoff-8, 63 of 10,311 (worst 0.220 ns, at the input of a leaf buffer that the ECO moved to a tap about 300 um away) with every register clock pin at most 75.4 ps, so this stays open
    * - R17
      - sg13g2_slgcp_1 reaches 150 ps at about 21 fF at slow, and eight clock pins with 80 um of wire are about 34 fF.
      - serious
      - Each SRAM clock gate is placed beside its SRAM clock pin, within about 30 um, and drives nothing else. No clock gate drives registers.
-     - clock-tree stage of signoff-2 (``flow/cts_repair.tcl``), tree-pin slew in ``make clock-report``; sign-off's clock-pin slew check passed in signoff-3 and signoff-5; the ECO of signoff-5 moved 5 of the gates' clock inputs to other tree nets and left the gates in place (runs/eco-2)
+     - clock-tree stage of signoff-2 (``flow/cts_repair.tcl``), tree-pin slew in ``make clock-report``; sign-off's clock-pin slew check passed in signoff-3, signoff-5 and signoff-8; the ECO of signoff-5 moved 5 of the gates' clock inputs to other tree nets and left the gates in place (runs/eco-2), and that of signoff-8 moved 1 (runs/signoff-8)
    * - R18
      - scan_clk entering north jogged around the middle SRAMs to the central muxes, so shift came to 2.747 ns.
      - serious
      - scan_clk enters south beside ctl_clk, and the floorplan check fails it more than 50 um away.
-     - ``make check-floorplan``; in signoff-2 after the tree, scan_clk in shift reached 2.752 ns at slow on placement parasitics; routed in signoff-3 it reached 2.699 ns, within 2.7 ns, but its skew was 0.766 ns; in signoff-5, after the ECO's shift balance at the test muxes (runs/eco-2), 2.521 ns and 0.542 ns at slow and 1.792 and 0.468 ns at typical, so this is closed
+     - ``make check-floorplan``; in signoff-2 after the tree, scan_clk in shift reached 2.752 ns at slow on placement parasitics; routed in signoff-3 it reached 2.699 ns, within 2.7 ns, but its skew was 0.766 ns; in signoff-5, after the ECO's shift balance at the test muxes (runs/eco-2), 2.521 ns and 0.542 ns at slow and 1.792 and 0.468 ns at typical; in signoff-8, on the Brent-Kung netlist, 2.344 and 0.517 ns at slow and 1.608 and 0.394 ns at typical, after the ECO moved 18 late leaves to earlier taps (runs/signoff-8), so this is closed
    * - R19
      - SRAM clock pins 0.3 ns ahead of the register mean make the skew about 0.68 ns in shift.
      - serious
      - Each SRAM clock pin is tapped at the register mean of its domain, with delay cells beside its gate where the tap is early; its input hold is left to hold repair.
-     - ``make clock-report`` and ``make hold-report``; after the tree in signoff-2 the SRAM pins lay -0.101 to +0.063 ns from the register mean at slow; routed in signoff-3 they lay +0.206 to +0.472 ns from the ctl_clk mean and -0.169 to +0.259 ns from the fab_clk mean; in signoff-5, after the ECO moved 5 of the 16 gates to earlier tree nets (runs/eco-2), +0.106 to +0.309 ns and -0.188 to +0.262 ns, with every skew and hold met and hold buffers at 1.09%, so this stays open
+     - ``make clock-report`` and ``make hold-report``; after the tree in signoff-2 the SRAM pins lay -0.101 to +0.063 ns from the register mean at slow; routed in signoff-3 they lay +0.206 to +0.472 ns from the ctl_clk mean and -0.169 to +0.259 ns from the fab_clk mean; in signoff-5, after the ECO moved 5 of the 16 gates to earlier tree nets (runs/eco-2), +0.106 to +0.309 ns and -0.188 to +0.262 ns, with every skew and hold met and hold buffers at 1.09%; in signoff-8, -0.014 to +0.268 ns and -0.033 to +0.056 ns, with three ctl_clk gates that have no closer tap within 150 um (runs/signoff-8) and hold buffers at 1.03%, so this stays open

@@ -23,6 +23,15 @@ What remains open is listed below, and given again where it reaches the chip.
    clock routing rule         clock nets on the default rule
    =========================  ==========================================================================
 
+After release 1.0
+-----------------
+
+Commit 98d2250 builds a new netlist of the same RTL: synthesis uses Yosys's own carry map, which takes 8,440 um2 less of cells, placement repair takes out rebuffer chains, and the ECO moves late clock leaves to earlier taps.
+Its build, signoff-8, passed sign-off and every check of ``make signoff``, the floorplan check included (starting utilization 52.25%); the README and the run records *synth-2*, *signoff-7* and *signoff-8* give its figures.
+The outline, the pins, the supply pins and the SRAM placement are unchanged by it.
+The tables below were not regenerated from signoff-8: its timing, clock-tree, port-slack, IR and scan figures differ from those of signoff-5 by the amounts that the README gives, and hand-off views built from it replace those of signoff-5.
+On signoff-8 the SRAM clock pins of ctl_clk lie -0.014 to +0.268 ns from the register mean at slow, and the clock nets stay on the default rule.
+
 Port behaviour, registers and resets are specified in *Keady-DMC interface*, and the floorplan and clocking in *Keady-DMC specification*.
 
 Outline and orientation

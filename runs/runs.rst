@@ -30,8 +30,12 @@ signoff-4  054e754  global rt  --           --           --           --        
 eco-2      afef839  eco        --           --           --           +0.017 ns  --        --   see record
 signoff-5  afef839  sign-off   +0.317 ns    0            --           +0.018 ns  0         0    1,229,084 um2 cells
 signoff-6  afef839  sign-off   +0.317 ns    0            --           +0.018 ns  0         0    1,229,084 um2 cells
+synth-2    0a7571d  synthesis                                                                    see record
+signoff-7  050c8ba  sign-off   +0.336 ns    0            --           +0.036 ns  0         0    1,221,432 um2 cells
+signoff-8  98d2250  sign-off   +0.336 ns    0            --           +0.039 ns  0         0    1,221,416 um2 cells
 =========  =======  =========  ===========  ===========  ===========  =========  ========  ===  ==================
 
+synth-2 compares the synthesized area of three syntheses of the same RTL (its record gives the figures). signoff-7 ran at 6 threads in a clean clone of 050c8ba, the first build on Yosys's own carry map; it passed sign-off, and ``make signoff`` failed on the ctl_clk skew in the clock report. signoff-8 ran at 6 threads in a clean clone of 98d2250 with signoff-7's flow folder, so only the ECO, the final stage and the checks ran again; every step of ``make signoff`` passed.
 eco-2 is four trials of the ECO stage on signoff-3's routed database; its hold is sign-off's on trial D, and the record gives each trial's figures. signoff-5 ran at 7 threads in a clean clone of b90539e, updated to afef839 during detailed routing (afef839 changes only the ECO stage's edit script); signoff-6 is the same at 7 threads in a clean clone of afef839, with the same figures. Their fab_clk WNS is not given, since sign-off reports the worst over all clocks, which is a fab_clk to ctl_clk crossing under its bounded maximum delay.
 signoff-3 ran at 7 threads in a clean clone of bfc0747, and a build at 8 threads, resumed at global route after bfc0747, gave the same figures; its overflow is after the repairs at global route (the first route had 2). io-1 is the global-route trial of one sg13g2_buf_16 per io net on the placement of signoff-2, without a clock tree.
 place-8, signoff-2 and ci-6f86 use the fitted wire RC of runs/parasitics-1, and their slack is from ``make check-place-timing`` (the same timing as ``make place-report``, slow corner, mode func). signoff-2 stopped in global route: its hold is the flow's own figure after the tree, and its overflow that of the first global route; ci-6f86 is the placement of the CI run at 6f86259, at 6 threads.

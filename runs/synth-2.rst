@@ -61,4 +61,4 @@ select loop worst    -0.235 ns              -0.022 ns
 ===================  =====================  ==================
 
 The bar is -0.375 ns for ctl_clk and the loop.
-The sign-off figures of the new netlist are in runs/signoff-7.
+The sign-off figures of the new netlist are in runs/signoff-7 and runs/signoff-8.
