@@ -4,8 +4,9 @@ SHELL := /bin/bash
 TOP := keady_dmc
 CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 4
+SIGNOFF_BOTH_JOBS ?= 7
 
-.PHONY: all ci lint function early placed-logic check-floorplan check-place-timing signoff signoff-run \
+.PHONY: all ci lint function early placed-logic check-floorplan check-place-timing signoff signoff-run signoff-runs \
 	check-floorplan-final help
 
 all: ci
@@ -60,11 +61,12 @@ check-place-timing: place
 
 ci: function place early placed-logic check-floorplan check-place-timing
 
-# full sign-off from the final database, then the project's checks of the targets that the command does not
-# measure; every step runs, and any failure fails the whole
-SIGNOFF_STEPS = signoff-run scan-sim xcheck clock-report hold-report loop-report check-floorplan-final
+# full sign-off of the frozen design and of ECO 1 from their final databases, then the project's checks of
+# the targets that the command does not measure, on both; every step runs, and any failure fails the whole
+SIGNOFF_STEPS = signoff-runs scan-sim xcheck clock-report hold-report loop-report check-floorplan-final \
+	$(ECO1_CHECKS)
 
-signoff: final
+signoff: final eco1
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -74,6 +76,19 @@ signoff: final
 
 signoff-run: final
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full
+
+# Both runs go side by side, since most of each is one long DRC deck.
+signoff-runs: final eco1
+	@mkdir -p build/signoff; status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_BOTH_JOBS) --record --out build/signoff/full > build/signoff/full.log 2>&1 & \
+	frozen=$$!; \
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_BOTH_JOBS) --record --out $(ECO1_WORK)/signoff/full \
+		> build/signoff/eco1_full.log 2>&1 & \
+	eco=$$!; \
+	wait $$frozen || status=1; \
+	wait $$eco || status=1; \
+	tail -n 3 build/signoff/full.log build/signoff/eco1_full.log; \
+	exit $$status
 
 check-floorplan-final: final
 	FLOW_DATABASE=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl 2>&1 \
@@ -98,3 +113,4 @@ include flow/handoff.mk
 include scripts/xcheck.mk
 include scripts/scan_shift.mk
 -include model/model.mk
+include eco/eco1.mk

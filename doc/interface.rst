@@ -162,7 +162,7 @@ The reset values apply after fab_rst_n.
 ========  ===========  ====  =======================================================================
 offset    name         type  fields (reset value)
 ========  ===========  ====  =======================================================================
-0x000     ID           RO    31:0 identification, 0x4B44_0100
+0x000     ID           RO    31:0 identification, 0x4B44_0101 (0x4B44_0100 in revision 1.0)
 0x004     CTRL         RW    0 START (0), 1 SCRUB_EN (0), 2 CTRLUPD_EN (0)
 0x008     STATUS       RO    0 INIT_DONE, 1 CONFIG_BUSY, 12:8 REFRESH_CREDIT (two's complement), 16 PHY_UPDATE
 0x00C     TIMING0      RW    3:0 CL (7), 7:4 CWL (6), 11:8 TRCD (7), 15:12 TRP (7), 21:16 TRAS (20), 27:24 TRTP (4), 31:28 TWR (8)
@@ -171,7 +171,7 @@ offset    name         type  fields (reset value)
 0x018     INIT         RW    9:0 RESET_WAIT (105), 25:16 CKE_WAIT (261)
 0x01C     SCRUB        RW    15:0 SCRUB_INTERVAL (4096)
 0x020     SCRUB_ADDR   RO    30:5 line address of the next scrub read
-0x024     ERR_COUNT    RW    15:0 CORRECTED, 31:16 UNCORRECTABLE; any write clears both
+0x024     ERR_COUNT    RW    15:0 CORRECTED, 31:16 UNCORRECTABLE (0), cleared by field, see `Error counts`_
 0x028     ERR_ADDR     RO    30:5 line address of the last uncorrectable error, 1:0 SOURCE (1 read, 2 read-modify-write, 3 scrub)
 0x02C     INT_STATUS   W1C   0 UNCORRECTABLE, 1 CORRECTED, 2 INIT_DONE
 0x030     INT_ENABLE   RW    2:0 enables for INT_STATUS (0)
@@ -180,7 +180,30 @@ offset    name         type  fields (reset value)
 DRAM timing fields are in DRAM clocks, except TREFI (DRAM clocks) and the INIT fields (units of 256 ctl_clk cycles).
 The defaults are those of DDR3-1066F with 4 Gb devices.
 SCRUB_INTERVAL is in units of 16 ctl_clk cycles.
-The error counters saturate at 0xFFFF.
+
+Error counts
+~~~~~~~~~~~~
+
+CORRECTED and UNCORRECTABLE count the errors of each kind since the last clear, and saturate at 0xFFFF.
+A write to ERR_COUNT clears each count whose bytes it writes, and the value written is ignored:
+
+==========================================  ===========  ===============
+write                                       CORRECTED    UNCORRECTABLE
+==========================================  ===========  ===============
+byte at offset 0x024 or 0x025               cleared      unchanged
+byte at offset 0x026 or 0x027               unchanged    cleared
+halfword at offset 0x024                    cleared      unchanged
+halfword at offset 0x026                    unchanged    cleared
+word                                        cleared      cleared
+==========================================  ===========  ===============
+
+The clear takes effect on the fab_clk edge that ends the write's data phase.
+Errors counted on that same edge still count, so a cleared count then holds the errors counted on that edge, not 0.
+A count that the write does not clear runs on unchanged, errors of that edge included, and a saturated count stays at 0xFFFF until it is cleared.
+A read that directly follows the write on the bus returns the counts as that edge left them.
+Clearing a count changes neither ERR_ADDR nor INT_STATUS, and the interrupts are not affected.
+
+In revision 1.0 any write to ERR_COUNT cleared both counts, whatever its size, so software can tell the two revisions apart only by ID.
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
