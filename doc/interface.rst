@@ -149,6 +149,7 @@ port                      dir    description
 ========================  =====  ================================================================
 
 Transfers to a mapped register take no wait state.
+A read returns the registers as the fab_clk edge that ends its address phase leaves them, so a read whose address phase is the data phase of a write sees that write.
 A write of a byte or halfword changes only those bytes.
 A transfer to an offset that is not in the table below, or a write to a read-only register, gets a two-cycle ERROR response and changes nothing.
 ``ahb_hreadyout`` is 1 while the slave is idle.
@@ -400,6 +401,7 @@ reset alone               effect
 
 No port accepts a transfer while its own domain's logic is in reset, or from the edges given above for the other domain's reset.
 After a reset ends, the fabric port accepts again once both domains have left reset and the link has been cleared, at most 8 fab_clk cycles after the later release.
+The register port takes every transfer whose address phase ends on the third rising edge of fab_clk after fab_rst_n rises, or later, and a ctl reset alone does not stop it.
 The first request after that point is served normally.
 
 Each reset must be held low for at least 100 ns, which covers the synchronizer and the two clearing edges of the other domain at its slowest clock.

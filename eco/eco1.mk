@@ -61,9 +61,27 @@ eco1: final
 		cp $(FLOW_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc && \
 		cp $(FLOW_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc && \
 		$(ECO1_ORFS) do-6_report do-gds && \
+		$(MAKE) --no-print-directory eco1-timing && \
 		echo $$hash > $(FLOW_STAMPS)/eco1.hash; \
 	fi
-	grep -h '^eco1' $(ECO1_LOGS)/6_eco1_*.log
+	grep -h '^eco1' $(ECO1_LOGS)/6_eco1_*.log $(ECO1_STAGE)/timing_*.log
+
+# Setup and hold of the frozen design and of the ECO at each corner and mode, on sign-off's parasitics, for
+# the whole design and for the registers that the change reaches. A negative slack in the ECO fails.
+ECO1_TIMING_RUNS = $(foreach label,frozen eco1,$(foreach mode,func shift,$(foreach corner,slow typ fast,$(label):$(mode):$(corner))))
+
+.PHONY: eco1-timing
+eco1-timing:
+	@for run in $(ECO1_TIMING_RUNS); do echo $$run; done | xargs -P 6 -I {} bash -c 'IFS=: read -r label mode corner <<< "{}"; \
+		database=$(abspath $(FLOW_RESULTS))/6_final.odb; \
+		if [ $$label = eco1 ]; then database=$(abspath $(ECO1_RESULTS))/6_final.odb; fi; \
+		ECO1_DATABASE=$$database ECO1_LABEL=$$label ECO1_MODE=$$mode ECO1_CORNER=$$corner FLOW_ROOT=$(CURDIR) \
+			openroad -no_init -no_splash -threads 2 -exit eco/eco1_timing.tcl \
+			> $(ECO1_STAGE)/timing_$${label}_$${mode}_$$corner.log 2>&1 \
+			|| echo "FAIL: eco1 timing $$label $$mode $$corner did not run" >> $(ECO1_STAGE)/timing_$${label}_$${mode}_$$corner.log'
+	@grep -h '^eco1 timing\|^FAIL' $(ECO1_STAGE)/timing_*.log
+	@! grep -q '^FAIL' $(ECO1_STAGE)/timing_*.log
+	@! grep -h '^eco1 timing eco1 ' $(ECO1_STAGE)/timing_*.log | grep -q ' -[0-9.]* ns'
 
 # sign-off's function checks on the patched copy, with its synthesis
 eco1-function: eco1-synth
@@ -96,3 +114,9 @@ eco1-floorplan:
 	@mkdir -p $(ECO1_WORK)
 	FLOW_DATABASE=$(ECO1_RESULTS)/6_final.odb openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl 2>&1 \
 		| tee $(ECO1_WORK)/check_floorplan_final.log
+
+# routed picture of the ECO's area, its cells and nets highlighted
+.PHONY: eco1-image
+eco1-image:
+	ECO1_DATABASE=$(ECO1_RESULTS)/6_final.odb ECO1_IMAGE=$(abspath $(ECO1_REPORTS))/keady_dmc_eco1.png \
+		xvfb-run -a openroad -no_init -no_splash -gui -threads 2 eco/eco1_image.tcl

@@ -201,18 +201,6 @@ proc place_in_fill { inst x y } {
   return [expr {$cost / 1000.0}]
 }
 
-# centre of the pins that a new cell joins, in database units
-proc pins_centre { iterms } {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
-  }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
-
 # clear of the error counts
 set clear_inputs [list [register_pin write_active Q]]
 for { set bit 0 } { $bit < 10 } { incr bit } {
@@ -388,7 +376,7 @@ proc move_pins { pins net name } {
       set group_net $net
     } else {
       set group_net [new_net ${name}_$group]
-      set buffer [new_cell sg13g2_buf_2 ${name}_$group]
+      set buffer [new_cell sg13g2_buf_2 ${name}_buffer_$group]
       connect $buffer A $net
       connect $buffer X $group_net
     }
@@ -401,8 +389,8 @@ proc move_pins { pins net name } {
 }
 
 # clear of each count
-# The tree stays with the count that would move more pins, and the other count's branches move to a new
-# net. Each net gets the decode gated by the write's lanes of its count.
+# One count keeps the tree, and the other count's branches move to a new net, whichever takes fewer of the
+# tree's nets and then fewer pins. Each count's net gets the decode gated by the write's lanes of its count.
 set clear_driver [sta::sta_to_db_pin [get_pins [lindex [concat $high $low] 0]]]
 set clear_net [$clear_driver getNet]
 set corrected_pins [branch_pins $clear_net corrected]
@@ -428,12 +416,12 @@ set decode_pin [expr {[llength $low] ? "A_N" : "A"}]
 connect [$clear_driver getInst] [[$clear_driver getMTerm] getName] $decode_net
 foreach count {corrected uncorrectable} {
   set lane_net [new_net eco1_${count}_lanes]
-  set lane_gate [new_cell sg13g2_or2_1 eco1_${count}_lanes]
+  set lane_gate [new_cell sg13g2_or2_1 eco1_${count}_lanes_gate]
   foreach pin {A B} lane [dict get $lanes $count] {
     connect $lane_gate $pin [[sta::sta_to_db_pin [register_pin "write_lanes\[$lane\]" Q]] getNet]
   }
   connect $lane_gate X $lane_net
-  set gate [new_cell $gate_master eco1_${count}_clear]
+  set gate [new_cell $gate_master eco1_${count}_clear_gate]
   connect $gate $decode_pin $decode_net
   connect $gate B $lane_net
   if { $count eq $moved } {
@@ -456,7 +444,7 @@ set read_register [sta::sta_to_db_inst [get_cells u_ahb_regs.ahb_hrdata\[0\]*]]
 set read_enable [lindex [lsort -command {apply {{a b} {
   expr {[distance $a $::read_register] - [distance $b $::read_register]}
 }}} $read_high] 0]
-set id_gate [new_cell sg13g2_a21o_1 eco1_id_bit0]
+set id_gate [new_cell sg13g2_a21o_1 eco1_id_bit0_gate]
 connect $id_gate A1 [db_net $read_enable]
 connect $id_gate A2 [db_net [lindex $word_high 0]]
 connect $id_gate B1 [[$read_register findITerm D] getNet]
@@ -464,7 +452,7 @@ connect $read_register D [new_net eco1_id_bit0]
 connect $id_gate X [$block findNet eco1_id_bit0]
 
 # placement, loads first, so that each cell goes next to the cells that it drives
-foreach pattern {eco1_*_clear_* eco1_*_clear eco1_id_* eco1_*_lanes} {
+foreach pattern {eco1_*_buffer_* eco1_*_clear_gate eco1_id_*_gate eco1_*_lanes_gate} {
   foreach inst $new_cells {
     if { [string match $pattern [$inst getName]] && ![$inst isPlaced] } {
       place_new $inst

@@ -16,7 +16,7 @@ read_db $database
 read_sdc $::env(FLOW_ROOT)/constraints/keady_dmc_$mode.sdc
 set_propagated_clock [all_clocks]
 source $::env(FLOW_ROOT)/scripts/signoff_parasitics.tcl
-signoff_parasitics $corner
+signoff_parasitics $corner $database
 
 # registers whose next state the ECO changes, and the read data that the new decode reaches
 set change_ends [get_pins -of_objects [get_cells {u_ahb_regs.count_corrected* u_ahb_regs.count_uncorrectable*
