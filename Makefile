@@ -4,7 +4,7 @@ SHELL := /bin/bash
 TOP := keady_dmc
 CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 4
-SIGNOFF_BOTH_JOBS ?= 7
+SIGNOFF_BOTH_JOBS ?= 5
 
 .PHONY: all ci lint function early placed-logic check-floorplan check-place-timing signoff signoff-run signoff-runs \
 	check-floorplan-final help
@@ -64,16 +64,20 @@ check-place-timing: place
 
 ci: function place early placed-logic check-floorplan check-place-timing
 
-# full sign-off of the frozen design and of ECO 1 from their final databases, then the project's checks of
-# the targets that the command does not measure, on both; every step runs, and any failure fails the whole
-SIGNOFF_STEPS = signoff-runs scan-sim xcheck clock-report hold-report loop-report check-floorplan-final \
-	$(ECO1_CHECKS)
+# full sign-off of the frozen design and of ECO 1 from their final databases, and beside it the project's
+# checks of the targets that the command does not measure, on both; every step runs, and any failure fails
+# the whole
+SIGNOFF_CHECKS = scan-sim xcheck clock-report hold-report loop-report check-floorplan-final $(ECO1_CHECKS)
 
 signoff: final eco1
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	@mkdir -p build/signoff; failed=""; \
+	$(MAKE) --no-print-directory signoff-runs > build/signoff/runs.log 2>&1 & \
+	runs=$$!; \
+	for step in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	wait $$runs || failed="$$failed signoff-runs"; \
+	cat build/signoff/runs.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

@@ -39,10 +39,11 @@ eco1-synth: eco1-source
 ECO1_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/keady_dmc/eco1
 ECO1_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/keady_dmc/eco1
 ECO1_STAGE = $(ECO1_WORK)/stage
-ECO1_INPUTS = eco/eco1.mk eco/eco1_edit.tcl eco/eco1_route.tcl eco/eco1_finish.tcl
+ECO1_INPUTS = eco/eco1.mk eco/eco1_edit.tcl eco/eco1_route.tcl eco/eco1_finish.tcl eco/eco1_wires.tcl
 ECO1_ORFS = $(ORFS) FLOW_VARIANT=eco1
 ECO1_ENV = ECO1_WORK=$(abspath $(ECO1_STAGE)) ECO1_START=$(abspath $(FLOW_RESULTS)/6_final.odb) \
-	ECO1_NETS=$(abspath $(ECO1_STAGE)/nets.txt) ECO1_PATCHED_ODB=$(abspath $(ECO1_STAGE)/patched.odb) \
+	ECO1_NETS=$(abspath $(ECO1_STAGE)/nets.txt) ECO1_PRUNED=$(abspath $(ECO1_STAGE)/pruned.txt) \
+	ECO1_PATCHED_ODB=$(abspath $(ECO1_STAGE)/patched.odb) \
 	ECO1_PATCHED_DEF=$(abspath $(ECO1_STAGE)/patched.def) ECO1_ROUTED_DEF=$(abspath $(ECO1_STAGE)/routed.def) \
 	ECO1_FINAL_ODB=$(abspath $(ECO1_RESULTS)/6_1_fill.odb)
 
@@ -57,6 +58,14 @@ eco1: final
 		mkdir -p $(ECO1_STAGE) $(ECO1_RESULTS) && \
 		$(ECO1_ENV) $(ECO1_ORFS) run RUN_SCRIPT=$(abspath eco/eco1_edit.tcl) RUN_LOG_NAME_STEM=6_eco1_edit && \
 		$(ECO1_ENV) $(ECO1_ORFS) run RUN_SCRIPT=$(abspath eco/eco1_route.tcl) RUN_LOG_NAME_STEM=6_eco1_route && \
+		if grep -q 'violation type' $(ECO1_STAGE)/route_drc.rpt; then \
+			grep -o 'net:[^ ]*' $(ECO1_STAGE)/route_drc.rpt | sed 's/^net://' | sort -u \
+				| grep -vxFf $(ECO1_STAGE)/routed.txt > $(ECO1_STAGE)/released.txt; \
+			echo "eco1: held nets released after the first route:" $$(cat $(ECO1_STAGE)/released.txt); \
+			$(ECO1_ENV) $(ECO1_ORFS) run RUN_SCRIPT=$(abspath eco/eco1_route.tcl) RUN_LOG_NAME_STEM=6_eco1_route_again; \
+		fi && \
+		! grep -q 'violation type' $(ECO1_STAGE)/route_drc.rpt && \
+		grep -q 'ANT-0002\] Found 0 net violations' $(ECO1_LOGS)/6_eco1_route*.log && \
 		$(ECO1_ENV) $(ECO1_ORFS) run RUN_SCRIPT=$(abspath eco/eco1_finish.tcl) RUN_LOG_NAME_STEM=6_eco1_finish && \
 		cp $(FLOW_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc && \
 		cp $(FLOW_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc && \

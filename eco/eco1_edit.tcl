@@ -145,6 +145,117 @@ proc fill_gap { row x0 x1 } {
   }
 }
 
+# Routed shapes on Metal1 and Metal2 near the change. A new cell may not cover another net's Metal1, and
+# each of its pins needs a track whose Metal2 is free over it, or the router cannot reach the pin without
+# moving a wire that the ECO holds.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set metal2 [[ord::get_db_tech] findLayer Metal2]
+set routed_shapes {}
+
+proc collect_routed_shapes { window } {
+  lassign $window wx0 wy0 wx1 wy1
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if { [$net isSpecial] || $wire eq "NULL" } {
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    while { [$paths getNextPath $path] } {
+      while { [$paths getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          if { $via eq "NULL" } {
+            continue
+          }
+          lassign [$shape getViaXY] vx vy
+          set boxes {}
+          foreach box [$via getBoxes] {
+            lappend boxes [list [$box getTechLayer] [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] \
+              [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]]
+          }
+        } else {
+          set boxes [list [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+        }
+        foreach box $boxes {
+          lassign $box layer x0 y0 x1 y1
+          if { ($layer eq $::metal1 || $layer eq $::metal2) && $x1 > $wx0 && $x0 < $wx1 && $y1 > $wy0 && $y0 < $wy1 } {
+            lappend ::routed_shapes [list [expr {$layer eq $::metal1 ? 1 : 2}] $x0 $y0 $x1 $y1]
+          }
+        }
+      }
+    }
+  }
+  utl::report "eco1: [llength $::routed_shapes] routed Metal1 and Metal2 shapes near the change"
+}
+
+proc overlaps { level x0 y0 x1 y1 } {
+  foreach shape $::routed_shapes {
+    lassign $shape shape_level sx0 sy0 sx1 sy1
+    if { $shape_level == $level && $sx1 > $x0 && $sx0 < $x1 && $sy1 > $y0 && $sy0 < $y1 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# pins of the master placed at x y in the row's orientation, on Metal1
+proc pin_boxes { master x y orient } {
+  set height [$master getHeight]
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { [$box getTechLayer] ne $::metal1 } {
+          continue
+        }
+        set y0 [$box yMin]
+        set y1 [$box yMax]
+        if { $orient eq "MX" } {
+          set y0 [expr {$height - [$box yMax]}]
+          set y1 [expr {$height - [$box yMin]}]
+        }
+        lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + $y0}] [expr {$x + [$box xMax]}] [expr {$y + $y1}]]
+      }
+    }
+    lappend pins $boxes
+  }
+  return $pins
+}
+
+# Metal2 is 0.2 um wide with 0.21 um spacing, so a via on a pin needs 0.31 um free on each side of its track.
+proc site_is_free { master x y orient } {
+  if { [overlaps 1 $x [expr {$y + 400}] [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight] - 400}]] } {
+    return 0
+  }
+  foreach boxes [pin_boxes $master $x $y $orient] {
+    set reachable 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      for { set track [expr {(($x0 + 479) / 480) * 480}] } { $track <= $x1 } { incr track 480 } {
+        if { ![overlaps 2 [expr {$track - 310}] [expr {$y0 - 200}] [expr {$track + 310}] [expr {$y1 + 200}]] } {
+          set reachable 1
+          break
+        }
+      }
+      if { $reachable } {
+        break
+      }
+    }
+    if { !$reachable } {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc place_in_fill { inst x y } {
   set width [[$inst getMaster] getWidth]
   set best {}
@@ -163,12 +274,12 @@ proc place_in_fill { inst x y } {
         continue
       }
       if { $run_end - $run_start >= $width } {
-        set origin [lindex [$row getOrigin] 0]
-        set left [expr {$origin + round(($x - $width / 2.0 - $origin) / double($::site_width)) * $::site_width}]
-        set left [expr {max($run_start, min($left, $run_end - $width))}]
-        set cost [expr {abs($left + $width / 2.0 - $x) + abs($row_y - $y)}]
-        if { $best eq {} || $cost < [lindex $best 0] } {
-          set best [list $cost $row $left]
+        for { set left $run_start } { $left <= $run_end - $width } { incr left $::site_width } {
+          set cost [expr {abs($left + $width / 2.0 - $x) + abs($row_y - $y)}]
+          if { ($best eq {} || $cost < [lindex $best 0])
+               && [site_is_free [$inst getMaster] $left [[$row getBBox] yMin] [$row getOrient]] } {
+            set best [list $cost $row $left]
+          }
         }
       }
       set run_start $x0
@@ -273,20 +384,32 @@ proc new_cell { master name } {
   return $inst
 }
 
+# A net of the frozen design that only loses loads keeps its wiring to the loads it keeps. Every other
+# changed net is routed again whole.
+set gaining_nets [dict create]
+
 proc new_net { name } {
   set net [odb::dbNet_create $::block $name]
   dict set ::changed_nets $name 1
+  dict set ::gaining_nets $name 1
   return $net
 }
 
-proc connect { inst pin net } {
-  set iterm [$inst findITerm $pin]
+proc move_iterm { iterm net } {
   if { [$iterm getNet] ne "NULL" } {
     dict set ::changed_nets [[$iterm getNet] getName] 1
+    if { ![$iterm isInputSignal] } {
+      dict set ::gaining_nets [[$iterm getNet] getName] 1
+    }
     $iterm disconnect
   }
   $iterm connect $net
   dict set ::changed_nets [$net getName] 1
+  dict set ::gaining_nets [$net getName] 1
+}
+
+proc connect { inst pin net } {
+  move_iterm [$inst findITerm $pin] $net
 }
 
 proc location { inst } {
@@ -381,9 +504,7 @@ proc move_pins { pins net name } {
       connect $buffer X $group_net
     }
     foreach iterm [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
-      dict set ::changed_nets [[$iterm getNet] getName] 1
-      $iterm disconnect
-      $iterm connect $group_net
+      move_iterm $iterm $group_net
     }
   }
 }
@@ -452,6 +573,21 @@ connect $read_register D [new_net eco1_id_bit0]
 connect $id_gate X [$block findNet eco1_id_bit0]
 
 # placement, loads first, so that each cell goes next to the cells that it drives
+set window {}
+foreach name [dict keys $changed_nets] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if { [[$iterm getInst] isPlaced] } {
+      lassign [location [$iterm getInst]] x y
+      if { $window eq {} } {
+        set window [list $x $y $x $y]
+      }
+      lassign $window x0 y0 x1 y1
+      set window [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    }
+  }
+}
+lassign $window x0 y0 x1 y1
+collect_routed_shapes [list [expr {$x0 - 100000}] [expr {$y0 - 60000}] [expr {$x1 + 100000}] [expr {$y1 + 60000}]]
 foreach pattern {eco1_*_buffer_* eco1_*_clear_gate eco1_id_*_gate eco1_*_lanes_gate} {
   foreach inst $new_cells {
     if { [string match $pattern [$inst getName]] && ![$inst isPlaced] } {
@@ -462,16 +598,25 @@ foreach pattern {eco1_*_buffer_* eco1_*_clear_gate eco1_id_*_gate eco1_*_lanes_g
 global_connect
 
 # outputs
-# Every net whose pins changed loses its wire and is routed again whole.
-foreach name [dict keys $changed_nets] {
+set routed {}
+set pruned {}
+foreach name [lsort [dict keys $changed_nets]] {
   set net [$block findNet $name]
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  if { [dict exists $gaining_nets $name] } {
+    lappend routed $name
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  } else {
+    lappend pruned $name
   }
 }
-set names [open $::env(ECO1_NETS) w]
-puts $names [join [lsort [dict keys $changed_nets]] "\n"]
-close $names
-utl::report "eco1: [llength $new_cells] cells added, [dict size $changed_nets] nets to route, $new_fill fill cells"
+foreach {path names} [list $::env(ECO1_NETS) $routed $::env(ECO1_PRUNED) $pruned] {
+  set file [open $path w]
+  puts $file [join $names "\n"]
+  close $file
+}
+utl::report "eco1: [llength $new_cells] cells added, [llength $routed] nets to route, [llength $pruned] nets that lose\
+  loads only, $new_fill fill cells"
 write_db $::env(ECO1_PATCHED_ODB)
 write_def $::env(ECO1_PATCHED_DEF)

@@ -8,12 +8,72 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_def $::env(ECO1_PATCHED_DEF)
 set block [ord::get_db_block]
 
+source $::env(FLOW_ROOT)/eco/eco1_wires.tcl
+
 set changed [dict create]
 set names [open $::env(ECO1_NETS)]
 foreach name [split [string trim [read $names]] "\n"] {
   dict set changed $name 1
 }
 close $names
+
+# Nets that only lose loads are cut back to the loads they keep, unless what they keep lies over a pin that
+# a rerouted net must reach; such a net is routed again whole. Nets named in released.txt, held neighbours
+# that a first route could not pass, are routed again as well.
+set released_file $::env(ECO1_WORK)/released.txt
+if { [file exists $released_file] } {
+  set names [open $released_file]
+  foreach name [split [string trim [read $names]] "\n"] {
+    dict set changed $name 1
+    set net [$block findNet $name]
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  close $names
+}
+set names [open $::env(ECO1_PRUNED)]
+set pruned [split [string trim [read $names]] "\n"]
+close $names
+set routed_pins {}
+foreach name [dict keys $changed] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if { [lsearch -exact $pruned [[$iterm getNet] getName]] < 0 } {
+      set box [$iterm getBBox]
+      lappend routed_pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set entries [net_entries $::env(ECO1_PATCHED_DEF)]
+set kept {}
+set file [open $::env(ECO1_WORK)/pruned.def w]
+foreach name $pruned {
+  set net [$block findNet $name]
+  lassign [prune_wiring [dict get $entries $name] [net_pin_boxes $net]] entry removed
+  if { [dict exists $changed $name] || [wiring_covers_pins $entry $routed_pins] } {
+    utl::report "eco1 route: $name is routed again whole, since its remaining wiring lies over a moved pin"
+    dict set changed $name 1
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    continue
+  }
+  utl::report "eco1 route: $name keeps its wiring but $removed items"
+  odb::dbWire_destroy [$net getWire]
+  encode_wire $net $entry
+  lappend kept $name
+  puts -nonewline $file $entry
+}
+close $file
+set file [open $::env(ECO1_WORK)/pruned.def]
+set text [read $file]
+close $file
+set file [open $::env(ECO1_WORK)/pruned.def w]
+puts $file "NETS [llength $kept] ;\n${text}END NETS"
+close $file
+set file [open $::env(ECO1_WORK)/routed.txt w]
+puts $file [join [lsort [dict keys $changed]] "\n"]
+close $file
 
 # held nets
 set held 0
@@ -41,9 +101,9 @@ foreach net [$block getNets] {
           set via [$shape getVia]
         }
         lassign [$shape getViaXY] x y
-        odb::dbSBox_create $special_wire $via $x $y ROUTED
+        odb::dbSBox_create $special_wire $via $x $y NONE
       } else {
-        odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] ROUTED
+        odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
       }
       incr shapes
     }

@@ -13,10 +13,11 @@ switch $corner {
 read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
 read_liberty ${sram}_$macro.lib
 read_db $database
-read_sdc $::env(FLOW_ROOT)/constraints/keady_dmc_$mode.sdc
-set_propagated_clock [all_clocks]
 source $::env(FLOW_ROOT)/scripts/signoff_parasitics.tcl
 signoff_parasitics $corner $database
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_ROOT)/constraints/keady_dmc_$mode.sdc
+set_propagated_clock [all_clocks]
 
 # registers whose next state the ECO changes, and the read data that the new decode reaches
 set change_ends [get_pins -of_objects [get_cells {u_ahb_regs.count_corrected* u_ahb_regs.count_uncorrectable*
