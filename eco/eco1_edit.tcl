@@ -510,8 +510,8 @@ proc move_pins { pins net name } {
 }
 
 # clear of each count
-# One count keeps the tree, and the other count's branches move to a new net, whichever takes fewer of the
-# tree's nets and then fewer pins. Each count's net gets the decode gated by the write's lanes of its count.
+# One count keeps the tree, and the other count's loads move to a new net, whichever moves fewer pins and then
+# touches fewer of the tree's nets. Each count's net gets the decode gated by the write's lanes of its count.
 set clear_driver [sta::sta_to_db_pin [get_pins [lindex [concat $high $low] 0]]]
 set clear_net [$clear_driver getNet]
 set corrected_pins [branch_pins $clear_net corrected]
@@ -523,7 +523,7 @@ proc pin_nets { pins } {
   }
   return [dict size $nets]
 }
-set choices [lsort -integer -index 1 [lsort -integer -index 2 [list \
+set choices [lsort -integer -index 2 [lsort -integer -index 1 [list \
   [list corrected [pin_nets $corrected_pins] [llength $corrected_pins]] \
   [list uncorrectable [pin_nets $uncorrectable_pins] [llength $uncorrectable_pins]]]]]
 set moved [lindex $choices 0 0]

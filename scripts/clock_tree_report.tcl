@@ -26,18 +26,22 @@ read_liberty ${sram}_$macro.lib
 read_db $database
 set rc_corner $corner
 source flow/set_rc.tcl
-read_sdc constraints/keady_dmc_$mode.sdc
-set_propagated_clock [all_clocks]
 
-# parasitics
-# A routed database is extracted, and a placed one estimated, so that the tree can be judged at each stage.
+# parasitics and constraints
+# A routed database gets sign-off's extraction of this corner, and a placed one the estimate, so that the
+# tree can be judged at each stage. A routed tree is built, and its SDC is read after the extraction, as
+# sign-off reads it, so that port budgets count from the mean clock arrival.
 set block [ord::get_db_block]
-source scripts/routed_parasitics.tcl
+source scripts/signoff_parasitics.tcl
 if { [is_routed] } {
-  extract_routed
+  signoff_parasitics $corner $database
+  set ::clock_tree_built 1
+  read_sdc constraints/keady_dmc_$mode.sdc
 } else {
+  read_sdc constraints/keady_dmc_$mode.sdc
   estimate_parasitics -placement
 }
+set_propagated_clock [all_clocks]
 
 # Arrivals are read in the timer's own time unit and reported in ns.
 set to_ns [expr {[sta::unit_scale time] / 1e-9}]

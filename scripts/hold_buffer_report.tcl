@@ -11,17 +11,17 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 read_db $database
-read_sdc constraints/keady_dmc_$mode.sdc
-set rc_corner fast
-source flow/set_rc.tcl
 
+# parasitics and constraints, as sign-off reads them
 set block [ord::get_db_block]
-source scripts/routed_parasitics.tcl
+source scripts/signoff_parasitics.tcl
 if { ![is_routed] } {
   puts "FAIL: $database is not routed, and the budget is judged on the routed design"
   exit 1
 }
-estimate_parasitics -placement
+signoff_parasitics fast $database
+set ::clock_tree_built 1
+read_sdc constraints/keady_dmc_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # cell areas

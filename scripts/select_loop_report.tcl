@@ -13,15 +13,17 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_db $database
-read_sdc constraints/keady_dmc_$mode.sdc
-set_propagated_clock [all_clocks]
 
-source scripts/routed_parasitics.tcl
+# parasitics and constraints, as sign-off reads them
+source scripts/signoff_parasitics.tcl
 if { ![is_routed] } {
   puts "FAIL: $database is not routed, and the loop is judged on the routed design"
   exit 1
 }
-extract_routed
+signoff_parasitics slow $database
+set ::clock_tree_built 1
+read_sdc constraints/keady_dmc_$mode.sdc
+set_propagated_clock [all_clocks]
 
 # loop registers
 # The scheduler's pointer synchronizers are crossings with their own bound, so they are not part of the loop.
