@@ -3,7 +3,7 @@ Keady-DMC design review
 
 The plan was reviewed before design work by working concrete cases through it, recomputing its budgets and keeping only faults that could be shown with a failing case.
 Each row gives the case, its severity, the fix or the reason for none, and the testbench run (by its plusargs) or flow run that covers it.
-Rows R1 to R9 came from the first review, rows R10 to R15 from a second reading of the plan against the requirements, and rows R16 to R19 from a review of the clock structure after the first routed run.
+Rows R1 to R9 came from the first review, rows R10 to R15 from a second reading of the plan against the requirements, rows R16 to R19 from a review of the clock structure after the first routed run, and rows E1 to E5 from a review of the plan of revision 1.1 (ECO 1) before its work began.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +109,33 @@ Rows R1 to R9 came from the first review, rows R10 to R15 from a second reading 
      - serious
      - Each SRAM clock pin is tapped at the register mean of its domain, with delay cells beside its gate where the tap is early; its input hold is left to hold repair.
      - ``make clock-report`` and ``make hold-report``; after the tree in signoff-2 the SRAM pins lay -0.101 to +0.063 ns from the register mean at slow; routed in signoff-3 they lay +0.206 to +0.472 ns from the ctl_clk mean and -0.169 to +0.259 ns from the fab_clk mean; in signoff-5, after the ECO moved 5 of the 16 gates to earlier tree nets (runs/eco-2), +0.106 to +0.309 ns and -0.188 to +0.262 ns, with every skew and hold met and hold buffers at 1.09%; in signoff-8, -0.014 to +0.268 ns and -0.033 to +0.056 ns, with three ctl_clk gates that have no closer tap within 150 um (runs/signoff-8) and hold buffers at 1.03%, so this stays open
+   * - E1
+     - The bench already has the twelve runs that sign-off allows, so a thirteenth run for the new cases fails the design check, and a second bench does not count.
+     - serious
+     - The new cases go into the existing runs ``test=regs``, ``test=resets_ctl``, ``test=resets_fab`` and ``test=resets_all``, and the twelve runs take 7.1 s together on the patched copy.
+     - sign-off's design and bench checks on ``signoff/keady_dmc_eco1.toml``
+   * - E2
+     - Mending the released ECO stage's extraction edits ``flow/eco.tcl``, which make hashes, so that stage runs again, moves other leaves and repairs other hold paths, and the frozen database changes under ECO 1.
+     - serious
+     - The released ECO stage is unchanged and its gap is recorded (runs/parasitics-2). Sign-off's extraction is a new script, ``scripts/signoff_parasitics.tcl``, read by the ECO 1 stage's timing and by the clock-tree, hold-buffer and select-loop reports.
+     - release-1.1, in which make found every stage of the frozen design unchanged after the commit of ECO 1 (runs/release-1.1); the table of both extractions in runs/parasitics-2
+   * - E3
+     - Incremental global and detailed routing rip up neighbours and clock trunks (199 clock nets in runs/eco-1, two then missing hold at fast), the clock_tree item compares cells and sinks but not wires, and a goal taken from the change fails on the first neighbour moved. The ECO sits by the AHB registers, and hold has about 0.04 ns at fast.
+     - serious
+     - The ECO routes in a scratch session with every other net held as special wiring, cuts back nets that only lose loads, and releases a held neighbour only where a first route cannot pass it. ``[frozen]`` holds Metal1 to Metal5 and their vias with an except for the ECO's nets only, and the goals count the neighbour that was released.
+     - sign-off's frozen check with its layers on ``signoff/keady_dmc_eco1.toml``; setup and hold at every corner and mode before and after in runs/eco1-1
+   * - E4
+     - The random mutant draw lands in the few changed lines about one time in eight, so the new cases could go untested by mutation.
+     - moderate
+     - Three ``[[fault]]`` entries break the new logic (a byte write to 0x025 that leaves CORRECTED, a halfword write to 0x026 that clears both counts, the old ID), and each fails the bench.
+     - sign-off's faults check on ``signoff/keady_dmc_eco1.toml``
+   * - E5
+     - A second configuration's function checks and a second synthesis after the existing CI steps take CI past 30 minutes against its aim of 20.
+     - moderate
+     - The function checks of both designs, and the patch and synthesis of ECO 1, run beside ``make place``.
+     - the CI time in runs/release-1.1
+
+The two points that the review of revision 1.1 could not check were answered on the routed database of release-1.1.
+The clear decode's tree is split without removing a cell: UNCORRECTABLE keeps every buffer, and the pins of CORRECTED move to a new net, one tree buffer among them whose five loads all belong to CORRECTED (*Keady-DMC specification*, section Revision 1.1).
+The new decode of ID adds one gate ahead of bit 0 of the read data, and the setup slack of the read-data registers on the AHB inputs at slow went from +0.512 to +0.511 ns (runs/eco1-1).
+

@@ -466,3 +466,66 @@ starting utilization                      52%
 The planned size is the first synthesis count, 46,427 cells without buffers and ties at MERGE_DEPTH 2, in place of the 30,000 cells that the requirements estimated.
 The design is register-heavy (the runs record lists the flops by unit), and no function was cut or padded to approach the estimate.
 The cells setting of the locked limits is the ceiling of sign-off's size check, which this count meets.
+
+Revision 1.1
+------------
+
+Revision 1.1 changes two registers, and is built as an ECO on the routed database of revision 1.0, which stays frozen.
+A write to ERR_COUNT clears only the counts whose bytes it writes, and ID reads 0x4B44_0101, as the interface specification gives under Error counts.
+
+Change at the registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision 1.0 one decode of a write to word 9 clears both counts.
+Synthesis gives it one gate, whose output goes through a tree of buffers to the 38 gates at the inputs of both counts' adders and of the read data, 19 for each count, since the kit allows a fanout of 8.
+Placement mixed the two counts' loads in that tree.
+In revision 1.1 each count takes the decode gated by its own lanes of the write, bytes 0 and 1 for CORRECTED and bytes 2 and 3 for UNCORRECTABLE.
+UNCORRECTABLE keeps the tree, and CORRECTED leaves it for a net of its own: 14 of its gates and one tree buffer that serves only its other 5 move, through two new buffers of at most eight pins.
+No buffer of the tree is removed.
+Bit 0 of the read data is set in addition on a read of word 0, from the existing read enable and the existing decode of word 0.
+
+===========================================  =====  ==========================================================
+cell                                         count  function
+===========================================  =====  ==========================================================
+sg13g2_or2_1                                 2      bytes of each count in the write
+sg13g2_nand2b_1                              2      clear of each count, active low like the decode
+sg13g2_buf_2                                 2      pins of CORRECTED, eight or fewer each
+sg13g2_a21o_1                                1      bit 0 of the read data on a read of word 0
+===========================================  =====  ==========================================================
+
+How the ECO is built
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL and testbench of revision 1.1 are patches (``eco/``) that make applies to a copy under ``build/eco1``.
+The copy is synthesized on its own with the frozen design's settings, and its netlist is the reference of the ECO's equivalence check.
+The ECO stage (``make eco1``) starts from the frozen design's final database and finds the decode, its tree, the lane registers, the read enable and the decode of word 0 by case analysis on the netlist, never by the names that synthesis, repair or the tree gave them.
+Each new cell takes a run of fill cells next to the cells that it connects, and only the fill under it is replaced.
+No cell of the frozen design moves, and the clock tree is not touched.
+
+The router's incremental mode would also move neighbouring nets and clock trunks, so the ECO routes in a scratch session in which every net that it does not route is held as special wiring with its own shapes.
+A net of the frozen design that only loses loads keeps its wiring up to the loads it keeps, and loses only the branches that led to the moved loads.
+Where that wiring lies over a moved pin, or the net gains a pin or a new driver, the net is routed again whole, like the new nets.
+A held net that the first route cannot pass without a violation is released and routed again in a second route, and the record names it.
+The new wiring is then written into the ECO's database, so every other wire stays as it was.
+The result is the flow variant ``eco1`` beside the frozen design, with its own final database, extraction and GDS.
+
+Goals of the ECO
+~~~~~~~~~~~~~~~~
+
+The ECO's figures follow from the change.
+It adds the 7 cells of the table and needs no hold buffer or antenna diode, so cells_added is at most 7 and cells_moved is 0.
+Its nets are the 7 new ones and 12 of the frozen design: the decode's net, which gets a new driver, the four tree nets that lose loads, the outputs of the four lane registers, and the read enable, the decode of word 0 and the old input of bit 0 of the read data, which each get a new load.
+The held-net route also had to release one neighbour, the output of a gate beside a moved load's pin, so nets_rerouted is at most 20.
+A hold buffer or an antenna diode would add one cell and one net each.
+
+Releases and databases
+~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ============================================  ==========================================
+release    database                                      sign-off configuration
+=========  ============================================  ==========================================
+1.0        final database of the frozen design           ``signoff/keady_dmc.toml``
+1.1        final database of the flow variant eco1       ``signoff/keady_dmc_eco1.toml``
+=========  ============================================  ==========================================
+
+`make signoff` builds both from a clean checkout and signs off both.
