@@ -69,7 +69,7 @@ ci: function place early placed-logic check-floorplan check-place-timing
 # the whole
 SIGNOFF_CHECKS = scan-sim xcheck clock-report hold-report loop-report check-floorplan-final $(ECO1_CHECKS)
 
-signoff: final eco1
+signoff: final eco1 eco1-synth
 	@mkdir -p build/signoff; failed=""; \
 	$(MAKE) --no-print-directory signoff-runs > build/signoff/runs.log 2>&1 & \
 	runs=$$!; \
@@ -85,7 +85,7 @@ signoff-run: final
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full
 
 # Both runs go side by side, since most of each is one long DRC deck.
-signoff-runs: final eco1
+signoff-runs: final eco1 eco1-synth
 	@mkdir -p build/signoff; status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_BOTH_JOBS) --record --out build/signoff/full > build/signoff/full.log 2>&1 & \
 	frozen=$$!; \
