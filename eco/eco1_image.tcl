@@ -27,7 +27,7 @@ set area [list [ord::dbu_to_microns [expr {$x0 - $margin}]] [ord::dbu_to_microns
   [ord::dbu_to_microns [expr {$x1 + $margin}]] [ord::dbu_to_microns [expr {$y1 + $margin}]]]
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Layers/TopMetal1" visible false
-gui::set_display_controls "Layers/TopMetal2" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/Metal1" visible true
 save_image -area $area -width 700 $::env(ECO1_IMAGE)
 exit
