@@ -61,6 +61,7 @@ foreach name $pruned {
   utl::report "eco1 route: $name keeps its wiring but $removed items"
   odb::dbWire_destroy [$net getWire]
   encode_wire $net $entry
+  dict set entries $name $entry
   lappend kept $name
   puts -nonewline $file $entry
 }
@@ -76,8 +77,10 @@ puts $file [join [lsort [dict keys $changed]] "\n"]
 close $file
 
 # held nets
+set tech [ord::get_db_tech]
 set held 0
 set shapes 0
+set patches 0
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
@@ -108,11 +111,24 @@ foreach net [$block getNets] {
       incr shapes
     }
   }
+  # The path iterator leaves out the router's patches, so they are taken from the DEF.
+  if { [dict exists $entries [$net getName]] } {
+    lassign [wiring_items [dict get $entries [$net getName]]] head items
+    foreach item $items {
+      if { [dict get $item patch] } {
+        lassign [lindex [dict get $item points] 0] x y
+        lassign [dict get $item rect] x0 y0 x1 y1
+        odb::dbSBox_create $special_wire [$tech findLayer [dict get $item layer]] [expr {$x + $x0}] [expr {$y + $y0}] \
+          [expr {$x + $x1}] [expr {$y + $y1}] NONE
+        incr patches
+      }
+    }
+  }
   odb::dbWire_destroy $wire
   $net setSpecial
   incr held
 }
-utl::report "eco1 route: $held nets held as $shapes special shapes"
+utl::report "eco1 route: $held nets held as $shapes special shapes and $patches patches"
 
 # the ECO's nets
 set unrouted 0

@@ -103,12 +103,14 @@ proc wiring_items { entry } {
     set points {}
     set via ""
     set patch 0
+    set rect {}
     set x ""
     set y ""
     for { set index 1 } { $index < [llength $tokens] } { incr index } {
       set token [lindex $tokens $index]
       if { $token eq "(" } {
         if { [lindex $tokens [expr {$index - 1}]] eq "RECT" } {
+          set rect [lrange $tokens [expr {$index + 1}] [expr {$index + 4}]]
           incr index 5
           continue
         }
@@ -139,7 +141,7 @@ proc wiring_items { entry } {
     if { $via ne "" } {
       lappend contacts [concat [[$via getTopLayer] getName] [lindex $points end]]
     }
-    lappend items [dict create text $text layer $layer points $points contacts $contacts patch $patch]
+    lappend items [dict create text $text layer $layer points $points contacts $contacts patch $patch rect $rect]
   }
   return [list $head $items]
 }
