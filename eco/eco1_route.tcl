@@ -50,8 +50,10 @@ set file [open $::env(ECO1_WORK)/pruned.def w]
 foreach name $pruned {
   set net [$block findNet $name]
   lassign [prune_wiring [dict get $entries $name] [net_pin_boxes $net]] entry removed
-  if { [dict exists $changed $name] || [wiring_covers_pins $entry $routed_pins] } {
-    utl::report "eco1 route: $name is routed again whole, since its remaining wiring lies over a moved pin"
+  set extended [regexp {\(\s*[-0-9*]+\s+[-0-9*]+\s+[-0-9]+\s*\)} [dict get $entries $name]]
+  if { [dict exists $changed $name] || $extended || [wiring_covers_pins $entry $routed_pins] } {
+    utl::report "eco1 route: $name is routed again whole, since its remaining wiring lies over a moved pin or has\
+      extended points"
     dict set changed $name 1
     if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]

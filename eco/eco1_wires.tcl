@@ -120,11 +120,14 @@ proc wiring_items { entry } {
         if { [lindex $tokens [expr {$index + 2}]] ne "*" } {
           set y [lindex $tokens [expr {$index + 2}]]
         }
-        if { [lindex $tokens [expr {$index + 3}]] ne ")" } {
-          error "eco1: a point of the wiring has an extension"
-        }
         lappend points [list $x $y]
         incr index 3
+        if { [lindex $tokens $index] ne ")" } {
+          incr index
+        }
+        if { [lindex $tokens $index] ne ")" } {
+          error "eco1: a point of the wiring cannot be read"
+        }
       } elseif { $token eq "RECT" } {
         set patch 1
       } else {
