@@ -6,31 +6,50 @@ Its long south edge abuts the DFI 1:4 PHY.
 The fabric port and the AHB-Lite register port enter on the north edge, and the 148-bit I/O buses cross the block from west to east.
 The block is one flat level, ``keady_dmc``, with eight two-port SRAMs inside, and it is delivered as the views listed in `Hand-off views`_.
 
-Every figure below comes from signoff-5, a ``make signoff`` from a clean checkout whose files were those of commit afef839 at every stage it ran (the run record *signoff-5* says how), unless a table names signoff-3.
-The clock trees are from its clock-tree report, the timing, port and IR figures from sign-off on its final routed database, and the scan chains from its scan shift simulation.
-The outline, pin, supply-pin, SRAM tie and SRAM placement tables were read from the final database of signoff-3. The flow before routing is the same in both runs, and the ECO stage that signoff-5 adds after routing places new cells inside the core only, and moves no port, macro, supply shape or existing cell.
-Sign-off gave SIGNOFF PASS on signoff-5, with the release bars as well, so the block is signed off.
+These notes describe release 1.1.
+Its hand-off views are built from the final database of ECO 1 (the flow variant ``eco1``), and every measured figure below comes from that database in release-1.1, the build that the run record *release-1.1* describes.
+No figure is taken from an earlier run.
+
+.. table:: Sources of the figures, all from release-1.1
+
+   ==========================================================  ==================================================================
+   tables                                                      source
+   ==========================================================  ==================================================================
+   outline, pins, port cells, supply pins, clock pins,         read from ECO 1's final database
+   SRAM ties and SRAM placement
+   clock trees                                                 clock-tree report on ECO 1's final database
+                                                               (``make eco1-clock-report``)
+   mean register arrival, port slack, reset bounds             sign-off of ECO 1 (``signoff/keady_dmc_eco1.toml``), timing check
+   IR drop and power                                           sign-off of ECO 1, IR and power checks
+   scan chains                                                 scan shift simulation of ECO 1's final netlist
+                                                               (``make eco1-scan-sim``), and the chains traced in its database
+   ==========================================================  ==================================================================
+
+The sign-off status is given in the README.
 What remains open is listed below, and given again where it reaches the chip.
 
-.. table:: Open items of signoff-5
+.. table:: Open items of release-1.1
 
    =========================  ==========================================================================
    item                       figure
    =========================  ==========================================================================
-   SRAM clock pins            +0.106 to +0.309 ns from the register mean of ctl_clk at slow, against the
-                              plan's 0.1 ns; skew and hold with them included are met
-   starting utilization       52.54% at the frozen outline, against 52%
-   clock routing rule         clock nets on the default rule
+   SRAM clock pins            -0.008 to +0.290 ns from the register mean of ctl_clk at slow, against the
+                              plan's 0.1 ns, with skew and hold met with these pins included
+   clock routing rule         clock nets on the default rule (no net of the database has another rule)
    =========================  ==========================================================================
 
-After release 1.0
------------------
+Release 1.1
+-----------
 
-Commit 98d2250 builds a new netlist of the same RTL: synthesis uses Yosys's own carry map, which takes 8,440 um2 less of cells, placement repair takes out rebuffer chains, and the ECO moves late clock leaves to earlier taps.
-Its build, signoff-8, passed sign-off and every check of ``make signoff``, the floorplan check included (starting utilization 52.25%); the README and the run records *synth-2*, *signoff-7* and *signoff-8* give its figures.
-The outline, the pins, the supply pins and the SRAM placement are unchanged by it.
-The tables below were not regenerated from signoff-8: its timing, clock-tree, port-slack, IR and scan figures differ from those of signoff-5 by the amounts that the README gives, and hand-off views built from it replace those of signoff-5.
-On signoff-8 the SRAM clock pins of ctl_clk lie -0.014 to +0.268 ns from the register mean at slow, and the clock nets stay on the default rule.
+Release 1.1 is ECO 1, given in *Keady-DMC specification*, section Revision 1.1.
+A write to ERR_COUNT clears only the counts whose bytes it writes, and ID reads 0x4B44_0101, as given in *Keady-DMC interface*, section Error counts.
+Nothing else changes at the ports or in the registers.
+
+ECO 1 is built on the routed final database of the frozen design.
+It adds 7 cells between x 120 and 326 um and y 1036 and 1055 um, each in place of fill cells, and routes again only the nets that it changes and one neighbouring net.
+Compared with the frozen design's final database, no cell, port, pin, macro or supply shape has moved, and the pin, supply-pin, SRAM and scan-chain tables below read the same from both databases.
+The hand-off views are built from ECO 1's final database.
+The frozen design is the successor build of release 1.0, and make still builds its final database, from which ECO 1 starts, beside that of ECO 1.
 
 Port behaviour, registers and resets are specified in *Keady-DMC interface*, and the floorplan and clocking in *Keady-DMC specification*.
 
@@ -41,7 +60,7 @@ The outline is a rectangle with its origin at the lower left corner.
 The pin tables below assume the block is placed in R0, with its south edge on the PHY.
 A mirror about the vertical axis (MY) reverses the order of the DFI byte lanes along the south edge, so the PHY's lane order must be mirrored with it.
 
-.. table:: Outline, from the final database of signoff-3
+.. table:: Outline, from ECO 1's final database
 
    =================================  ===================================================
    item                               value
@@ -64,7 +83,7 @@ North and south pins are 0.2 um wide and 0.8 um deep on Metal2, and west and eas
 Pin centres lie on the block's own tracks, which start at the block origin: Metal2 every 0.48 um in x and Metal3 every 0.42 um in y.
 The platform's default tracks run the other way round (Metal2 at 0.42 um, Metal3 at 0.48 um), so a chip routed on them meets most of these pins off its grid.
 
-.. table:: Pins by edge, centres from the final database of signoff-3
+.. table:: Pins by edge, centres from ECO 1's final database
 
    ======  =====  =====  ==========================  ============  ===============
    edge    pins   layer  along the edge (um)         mean pitch    directions
@@ -75,12 +94,27 @@ The platform's default tracks run the other way round (Metal2 at 0.42 um, Metal3
    east    296    M3     y 631.68 to 987.00          1.20 um       148 in, 148 out
    ======  =====  =====  ==========================  ============  ===============
 
-Each input that reaches logic meets a port buffer beside its pin, and each output that switches is driven by a buffer beside its pin; sign-off found no port without one in signoff-5.
-The ECO stage added the buffers of 11 scan ports (``scan_in[6]`` to ``scan_in[9]``, ``scan_in[14]``, and ``scan_out[6]`` to ``scan_out[9]``, ``scan_out[13]`` and ``scan_out[14]``), whose chains are stitched after the flow buffers its ports.
-``dfi_wrdata_mask`` is driven by tie cells.
-The 10 inputs that no logic reads (for example ``ahb_htrans[0]`` and ``dfi_phyupd_type``) end at their pins.
+The cells that each pin's net meets inside the block are listed below.
+They are not all placed at their pins. Half of them lie within 41 um of their pins, and the farthest lies 845 um away (``dfi_rddata[87]``, centre to centre).
+The wire between the pin and its cell is inside the port budgets below.
+
+.. table:: Cells on the pin nets, from ECO 1's final database
+
+   ==============================================  =====  ==================================================================
+   pins                                            count  cells on the pin's net
+   ==============================================  =====  ==================================================================
+   inputs that logic reads                         782    one buffer (sg13g2_buf_1 to sg13g2_buf_16)
+   inputs that logic reads, with a diode           28     one buffer and one antenna diode (sg13g2_antennanp)
+   ``test_mode``                                   1      two buffers (sg13g2_buf_4 and sg13g2_buf_8)
+   inputs that no logic reads                      10     none (for example ``ahb_htrans[0]`` and ``dfi_phyupd_type``)
+   outputs that switch                             858    one driving buffer (sg13g2_buf_1 to sg13g2_buf_8)
+   ``dfi_address[16]``                             1      one driving delay cell (sg13g2_dlygate4sd3_1) from hold repair
+   ``dfi_wrdata_mask``                             40     one tie cell (sg13g2_tielo) each
+   ==============================================  =====  ==================================================================
+
 Each of the 592 I/O pass-through nets has one sg13g2_buf_16 driver.
-On an input it is the port buffer, and on an output it is a repeater beside the output register, whose net crosses the block to a sg13g2_buf_4 at the pin.
+On an input it is the port buffer, which drives the register alone or with an antenna diode.
+On an output it is a repeater within 103 um of the output register, whose net crosses the block to a sg13g2_buf_4 within 70 um of the pin.
 
 South edge
 ~~~~~~~~~~
@@ -91,7 +125,7 @@ Within a lane the pins run from west to east in this order: the 64 write-data bi
 The data bits of lane L (0 to 3) are bits 40b + 8L to 40b + 8L + 7 of each 40-bit beat b, and those of lane 4 are the check bits 40b + 32 to 40b + 39.
 The mask bits of lane L are ``dfi_wrdata_mask[L + 5k]`` for k from 0 to 7.
 
-.. table:: South edge from west to east, from the final database of signoff-3
+.. table:: South edge from west to east, from ECO 1's final database
 
    ======================  ===================  ===============================================================================
    group                   x (um)               pins
@@ -114,7 +148,7 @@ The phase of a DFI bit is given by its position in the bus, as in *Keady-DMC int
 North edge
 ~~~~~~~~~~
 
-.. table:: North edge from west to east, from the final database of signoff-3
+.. table:: North edge from west to east, from ECO 1's final database
 
    ===================  ===================  ==================================================================
    group                x (um)               pins
@@ -145,7 +179,7 @@ Power pins
 The block's supply pins are its TopMetal1 straps, 2.2 um wide and running the full height of the die.
 VDD and VSS alternate every 37.8 um, so each net repeats every 75.6 um.
 
-.. table:: TopMetal1 supply pins, left edges of the straps from the final database of signoff-3
+.. table:: TopMetal1 supply pins, left edges of the straps from ECO 1's final database
 
    =====  =====  ===================================  ===============
    net    pins   x of the left edge (um)              y (um)
@@ -154,25 +188,25 @@ VDD and VSS alternate every 37.8 um, so each net repeats every 75.6 um.
    VDD    35     60.38 + 75.6 k, k = 0 to 34          0 to 1099.98
    =====  =====  ===================================  ===============
 
-Each pin is stored as three shapes, the full strap and 1.64 um at each end, so sign-off counts 108 VSS and 105 VDD pin shapes.
+Each pin is stored as three shapes, the full strap and 1.64 um at each end, so the database holds 108 VSS and 105 VDD pin shapes.
 The SRAM supplies (VDD!, VDDARRAY! and VSS!) are joined to these nets inside the block, and no other supply pin exists.
 
 The chip's TopMetal2 straps run east to west over the block and must cross every one of the 71 pins, with TopVia2 at each crossing.
 Because each pin spans the full height, the crossings can lie at any y.
 The pitch of the crossings adds little drop along the pins.
-At the mean current of 3.2 mA a pin (111 mA at 1.2 V over 35 VDD pins, taken as spread evenly over 1100 um of TopMetal1 at 0.021 ohm/sq), crossings 200 um apart add about 0.1 mV midway between them, and crossings only at the north and south ends add about 4.2 mV (0.35%).
+At the mean current of 3.2 mA a pin (110 mA at 1.2 V over 35 VDD pins, taken as spread evenly over 1100 um of TopMetal1 at 0.021 ohm/sq), crossings 200 um apart add about 0.1 mV midway between them, and crossings only at the north and south ends add about 4.1 mV (0.34%).
 These two figures are estimates, not measurements.
 
-In signoff-5, sign-off measured the static drop inside the block with ideal supplies over the whole length of every TopMetal1 pin, at the typical corner with the power of the throughput workload (132.7 mW).
+In release-1.1, sign-off measured the static drop inside the block with ideal supplies over the whole length of every TopMetal1 pin, at the typical corner with the power of the throughput workload (132.3 mW).
 The limit is 3% of 1.2 V on each rail for the block and the chip together, because their drops add, and the rest is left to the chip.
 
-.. table:: Static IR drop in signoff-5 and the part left to the chip
+.. table:: Static IR drop in release-1.1 and the part left to the chip
 
    =====  ======================  =========================  ==================================
    rail   block (measured)        worst point (um)           left to the chip, at the pins
    =====  ======================  =========================  ==================================
-   VSS    1.95 mV (0.163%)        979.4, 638.8               34.1 mV (2.84%)
-   VDD    3.48 mV (0.290%)        2699.8, 906.7              32.5 mV (2.71%)
+   VSS    2.75 mV (0.229%)        980.0, 653.6               33.2 mV (2.77%)
+   VDD    2.71 mV (0.226%)        2699.8, 702.6              33.3 mV (2.77%)
    =====  ======================  =========================  ==================================
 
 The chip's figure must cover the drop from its supply to the TopMetal1 pins, the chip's own TopVia2, and the drop along the pins between its crossings.
@@ -180,11 +214,11 @@ The chip's figure must cover the drop from its supply to the TopMetal1 pins, the
 Clocks
 ------
 
-Each functional clock runs from its pin to a test mux near the die centre (x 1348 to 1373 um, y 563 um) and from there into its tree.
+Each functional clock runs from its pin to a test mux near the die centre (x 1347.84 to 1372.80 um, y 563.22 um) and from there into its tree.
 The test mux selects scan_clk in test mode, so in shift all three trees are driven from the scan_clk pin.
-Each of the four clock pins drives a single sg13g2_buf_16 placed beside the pin, so no clock pin drives the long trunk to the muxes itself.
+Each of the four clock pins drives a single sg13g2_buf_16, placed within 22 um of the pin, so no clock pin drives the long trunk to the muxes itself.
 
-.. table:: Clock pins, from the final database of signoff-3
+.. table:: Clock pins, from ECO 1's final database
 
    =============  =====  ===================  ============
    clock          edge   pin centre (um)      period
@@ -197,36 +231,36 @@ Each of the four clock pins drives a single sg13g2_buf_16 placed beside the pin,
 
 The PHY and fabric PLL trees are balanced against these figures.
 Insertion is the latest arrival at any sink (register or SRAM clock pin) after the clock pin, mean is the mean register arrival, and skew is the latest minus the earliest sink.
-The figures are late arrivals with the 5% derate of the constraints, on the flow's own extraction (``make clock-report``).
+The figures are late arrivals with the 5% derate of the constraints, on sign-off's extraction at each corner (``make eco1-clock-report``).
 The targets are 2.7 ns of insertion and 0.6 ns of skew per domain in both modes, SRAM clock pins included.
 
-.. table:: Clock trees of signoff-5 (ns)
+.. table:: Clock trees of release-1.1, by the clock-tree report on ECO 1's final database (ns)
 
    =====  ======  ============  =====  =========  =====  =====  ===================  ==========================
    mode   corner  clock         sinks  insertion  mean   skew   SRAM pins from mean  against 2.7 and 0.6 ns
    =====  ======  ============  =====  =========  =====  =====  ===================  ==========================
-   func   slow    ``ctl_clk``   6283   2.405      2.037  0.485  +0.106 to +0.309     met
-   func   slow    ``fab_clk``   1803   2.573      2.181  0.580  -0.188 to +0.262     met
-   func   slow    ``io_clk``    298    2.001      1.962  0.062                       met
-   func   typ     ``ctl_clk``   6283   1.660      1.353  0.400  +0.061 to +0.241     met
-   func   typ     ``fab_clk``   1803   1.841      1.496  0.515  -0.170 to +0.242     met
-   func   typ     ``io_clk``    298    1.365      1.346  0.042                       met
-   func   fast    ``ctl_clk``   6283   1.234      0.967  0.347  +0.036 to +0.194     met
-   func   fast    ``fab_clk``   1803   1.407      1.097  0.457  -0.146 to +0.218     met
-   func   fast    ``io_clk``    298    1.005      0.987  0.041                       met
-   shift  slow    ``scan_clk``  8368   2.521      2.155  0.542                       met
-   shift  typ     ``scan_clk``  8368   1.792      1.441  0.468                       met
-   shift  fast    ``scan_clk``  8368   1.375      1.042  0.424                       met
+   func   slow    ``ctl_clk``   6283   2.325      2.003  0.495  -0.008 to +0.290     met
+   func   slow    ``fab_clk``   1803   2.503      2.249  0.439  -0.046 to +0.051     met
+   func   slow    ``io_clk``    298    2.089      2.040  0.098                       met
+   func   typ     ``ctl_clk``   6283   1.538      1.293  0.358  -0.028 to +0.213     met
+   func   typ     ``fab_clk``   1803   1.689      1.496  0.339  -0.044 to +0.037     met
+   func   typ     ``io_clk``    298    1.382      1.349  0.068                       met
+   func   fast    ``ctl_clk``   6283   1.087      0.893  0.274  -0.034 to +0.165     met
+   func   fast    ``fab_clk``   1803   1.209      1.053  0.278  -0.035 to +0.029     met
+   func   fast    ``io_clk``    298    0.972      0.948  0.051                       met
+   shift  slow    ``scan_clk``  8368   2.425      2.084  0.541                       met
+   shift  typ     ``scan_clk``  8368   1.598      1.357  0.376                       met
+   shift  fast    ``scan_clk``  8368   1.146      0.950  0.294                       met
    =====  ======  ============  =====  =========  =====  =====  ===================  ==========================
 
-signoff-5 therefore met every insertion and skew target in both modes.
-In shift the ECO stage took the two delay cells off the scan side of the fab_clk mux and put one ahead of the ctl_clk mux, so that the three trees below scan_clk reach 2.521 ns (ctl), 2.508 ns (fab) and 2.441 ns (io) at slow, with 0.485, 0.529 and 0.062 ns of skew within each tree (signoff-3: 0.766 ns of skew over the three).
+Every insertion and skew target is therefore met in both modes.
+In shift the three trees below scan_clk reach 2.378 ns (ctl), 2.387 ns (fab) and 2.425 ns (io) at slow, with 0.495, 0.439 and 0.098 ns of skew within each tree.
 *Keady-DMC specification*, section Clocks and scan, places each SRAM clock pin at the register mean of its domain.
-In signoff-5 the SRAM clock pins of ctl_clk arrive 0.106 to 0.309 ns after that mean at slow, and those of fab_clk 0.188 ns before to 0.262 ns after it; the ECO moved 5 of the 16 SRAM clock gates to earlier taps.
+In release-1.1 the SRAM clock pins of ctl_clk arrive from 0.008 ns before to 0.290 ns after that mean at slow, and those of fab_clk from 0.046 ns before to 0.051 ns after it.
 Hold at the SRAM inputs is repaired against these late clocks.
 The sinks of ctl_clk and fab_clk include the 8 SRAM clock pins of each domain, and scan_clk has none, because the SRAM clocks stop in shift.
-Register clock pins reached at most 128.2 ps of slew at the typical corner against 150 ps, so sign-off found none over.
-On the other pins of the trees (buffers, gates and muxes) the clock-tree report gives at most 0.589 ns at slow, at ``clock_split_2248721/A``.
+Register clock pins reached at most 81.7 ps of slew at the typical corner against 150 ps, so sign-off found none over.
+On all pins of the trees (buffers, gates, muxes and clock pins) the clock-tree report gives at most 0.250 ns at slow and 0.207 ns at typical, both at ``clkbuf_leaf_234_ctl_clk_int_regs/A``.
 
 The chip can rely on the DFI and fabric budgets only where the PHY and the fabric clock their registers at the mean arrival of the matching domain, at each corner.
 The mean grows by a factor of about two from fast to slow, so a PHY tree that does not track it loses the difference from the DFI budget.
@@ -251,55 +285,55 @@ An input delay is the time after that edge at which the outside drives the pin, 
    shift, every port     data inputs, ``scan_in``, all outputs      scan_clk    10.0, 0.5 ns      10.0, 0.0 ns      sg13g2_buf_4, as func
    ====================  =========================================  ==========  ================  ================  ========================
 
-The driver and load stand for the chip's side, and the block's own port buffer is inside the budget.
-Since signoff-5 every ``scan_in`` and ``scan_out`` port has its port buffer too, so the chip's driver sees only that buffer's input.
+The driver and load stand for the chip's side, and the block's own cell on the pin's net (see `Signal pins`_) is inside the budget.
 On the I/O pass-through, the budget on each side covers the path between the pin and its register through the one sg13g2_buf_16 of the net (and the sg13g2_buf_4 at an output pin).
 
 Setup uncertainty is 0.225 ns on ctl_clk, 0.3 ns on fab_clk, 0.375 ns on io_clk and 1.2 ns on scan_clk, and hold uncertainty is 0.05 ns on each.
 Cells and nets are derated by 5% early and late.
 
-.. table:: Mean register arrival after the clock pin in signoff-5, as sign-off computed it for the budgets (ns)
+.. table:: Mean register arrival after the clock pin in release-1.1, from sign-off's timing of ECO 1 (ns)
 
    ==========  ============  ===========  ============  =============================
    corner      ``ctl_clk``   ``fab_clk``  ``io_clk``    ``scan_clk`` (shift)
    ==========  ============  ===========  ============  =============================
-   slow        1.990         2.159        1.943         2.107
-   typical     1.288         1.424        1.281         1.372
-   fast        0.893         0.995        0.894         0.959
+   slow        1.907         2.141        1.943         1.984
+   typical     1.231         1.424        1.284         1.292
+   fast        0.850         1.002        0.902         0.904
    ==========  ============  ===========  ============  =============================
 
-These means come from sign-off's own extraction and lie up to 0.05 ns below the means of the clock-tree report above.
-Every register on a port path lies within 0.085 ns of the mean for ctl_clk, 0.276 ns for fab_clk and 0.042 ns for io_clk at every corner, and within 0.370 ns for scan_clk, each at slow.
+The budgets count from the register whose arrival lies nearest this mean, at most 0.003 ns from it.
+These means carry no late derate, so they lie about 5% below the late means of the clock-tree report above.
+Every register on a port path lies within 0.128 ns of the mean for ctl_clk, 0.180 ns for fab_clk and 0.047 ns for io_clk, and within 0.325 ns for scan_clk, each at slow, where the spread is largest.
 
-.. table:: Worst port slack of signoff-5 in func, by sign-off's timing (ns)
+.. table:: Worst port slack of release-1.1 in func, by sign-off's timing of ECO 1 (ns)
 
    ====================  ===================  ===========================  ===================  ===========================
    interface             input setup, slow    input hold, worst corner     output setup, slow   output hold, worst corner
    ====================  ===================  ===========================  ===================  ===========================
-   DFI                   2.628                0.364 (fast)                 2.442                0.018 (fast)
-   fabric port           0.891                0.502 (fast)                 3.898                0.646 (fast)
-   AHB-Lite              0.540                0.345 (slow)                 3.889                0.729 (fast)
-   ``io_to_l2``          3.141                0.432 (fast)                 3.599                0.652 (fast)
-   ``l2_to_io``          3.313                0.427 (fast)                 3.230                0.643 (fast)
+   DFI                   2.789                0.334 (fast)                 2.397                0.038 (fast)
+   fabric port           0.607                0.431 (fast)                 3.762                0.609 (fast)
+   AHB-Lite              0.512                0.501 (fast)                 4.141                0.656 (fast)
+   ``io_to_l2``          3.887                0.466 (fast)                 3.937                0.661 (fast)
+   ``l2_to_io``          3.863                0.424 (fast)                 3.701                0.655 (fast)
    ====================  ===================  ===========================  ===================  ===========================
 
 Every port path met its budget in func at every corner.
-The smallest margins are the output hold of ``dfi_wrdata[213]`` at fast (0.018 ns) and the input setup from ``ahb_haddr[8]`` to a bit of ``ahb_hrdata`` at slow (0.540 ns), where logic lies between the pin and its first flop.
+The smallest margins are the output hold of ``dfi_wrdata[43]`` at fast (0.038 ns) and the input setup from ``ahb_haddr[11]`` to a bit of ``ahb_hrdata`` at slow (0.512 ns), where logic lies between the pin and its first flop.
 For inputs the figures are the worst path of each endpoint as sign-off lists them, so a port path to an endpoint whose worst path starts inside the block is not counted.
 The reset inputs are bounded separately, as given in `Resets`_.
 
-.. table:: Worst port slack of signoff-5 in shift, by sign-off's timing (ns)
+.. table:: Worst port slack of release-1.1 in shift, by sign-off's timing of ECO 1 (ns)
 
    ====================  ===================  ===========================  ===================  ===========================
    interface             input setup, slow    input hold, worst corner     output setup, slow   output hold, worst corner
    ====================  ===================  ===========================  ===================  ===========================
-   DFI                   26.736               0.465 (fast)                 26.573               0.311 (fast)
-   fabric port           24.479               0.495 (fast)                 27.516               0.156 (fast)
-   AHB-Lite              24.129               0.350 (fast)                 27.508               0.239 (fast)
-   ``io_to_l2``          26.826               0.390 (slow)                 26.824               0.343 (fast)
-   ``l2_to_io``          26.998               0.385 (slow)                 26.455               0.335 (fast)
-   ``scan_in``           27.426               0.307 (fast)
-   ``scan_out``                                                            27.160               0.279 (fast)
+   DFI                   26.881               0.447 (fast)                 26.550               0.322 (fast)
+   fabric port           24.267               0.403 (fast)                 27.312               0.143 (fast)
+   AHB-Lite              24.172               0.473 (fast)                 27.691               0.190 (fast)
+   ``io_to_l2``          27.622               0.434 (fast)                 27.119               0.380 (fast)
+   ``l2_to_io``          27.598               0.338 (slow)                 26.883               0.375 (fast)
+   ``scan_in``           27.338               0.352 (fast)
+   ``scan_out``                                                            27.122               0.238 (fast)
    ====================  ===================  ===========================  ===================  ===========================
 
 In shift every port path met its budget at every corner.
@@ -329,6 +363,7 @@ reset          domain      minimum low  effect of this reset alone
 
 After the later of ctl_rst_n and fab_rst_n is released, the fabric port accepts again within 8 fab_clk cycles.
 The constraints bound each reset from its pin to every register it reaches by half a period of its domain in func (3.75 ns, 5.0 ns and 6.25 ns) and by 20 ns in shift.
+In release-1.1 sign-off found at least 3.166 ns of slack against these bounds in func (recovery from ``ctl_rst_n`` at slow) and 15.980 ns in shift (recovery from ``fab_rst_n`` at slow).
 The path from the chip's reset source to the pin is the chip's.
 
 Test
@@ -349,11 +384,12 @@ port                func     shift          notes
 
 The test muxes are plain multiplexers (sg13g2_mux2_2), so test_mode must change only while the clocks are stopped or every reset is asserted.
 During shift the tester must hold the three resets high, because in test mode they reach the flops directly.
-Capture (test_mode at 1, scan_en at 0) was not timed in signoff-5, because the specification names only the functional and shift modes.
+Capture (test_mode at 1, scan_en at 0) was not timed in release-1.1, because the specification names only the functional and shift modes.
 The chip's test flow must time it before capture patterns are used.
 
 Each chain lies inside one clock tree, so shift needs no lockup latch.
-The lengths below come from ``make scan-sim`` on the final netlist of signoff-5, which flushed all 16 chains (8,368 flops), and the final floorplan check traced the same 16 complete chains in the final database.
+ECO 1 adds no flop.
+The lengths below come from ``make eco1-scan-sim`` on ECO 1's final netlist, which flushed all 16 chains (8,368 flops), and the trees from the chains traced in ECO 1's final database, which hold the same 8,368 flops.
 
 =============  ==========  =============
 chains         tree        flops each
@@ -373,7 +409,7 @@ SRAM test pins
 The kit's SRAM (RM_IHPSG13_2P_256x32_c2_bm_bist) has a BIST port on each side, which the block does not use.
 Every tie is a tie cell inside the block, and none of these pins reaches a block port.
 
-.. table:: SRAM pins tied in the wrapper, as read back from the final database of signoff-3
+.. table:: SRAM pins tied in the wrapper, as read from ECO 1's final database
 
    ===============================================================  =========  ==========================================
    SRAM pins                                                        tied to    reason
@@ -387,6 +423,7 @@ Every tie is a tie cell inside the block, and none of these pins reaches a block
    ``A_DIN[31:10]`` of ``u_desc_ram1``                              0          the descriptor has 42 bits
    ``B_WEN``, ``B_DIN[31:0]``, ``B_BM[31:0]``                       0          port B only reads
    ``A_DOUT[31:0]``                                                 open       port A only writes
+   ``B_DOUT[31:10]`` of ``u_desc_ram1``                             unread     the descriptor has 42 bits
    ===============================================================  =========  ==========================================
 
 The SRAMs are therefore outside scan and have no memory test port.
@@ -400,7 +437,7 @@ The block uses Metal1 to Metal5 and TopMetal1 over its whole outline, so the chi
 Pins are reached at the die edge on their own layer.
 Inside the block the SRAMs are fixed as follows, each with rows cut 10 um from its edges and a placement blockage that widens this to 20 um on its pin edge.
 
-.. table:: SRAM placement, from the final database of signoff-3
+.. table:: SRAM placement, from ECO 1's final database
 
    =================================================  =======  ========================  ====================
    instances, west to east                            orient   y (um)                    pin edge
@@ -411,49 +448,51 @@ Inside the block the SRAMs are fixed as follows, each with rows cut 10 um from i
    =================================================  =======  ========================  ====================
 
 The three columns span x 169.92 to 872.75, 1006.08 to 1708.91 and 1842.72 to 2545.55 um.
-The SRAM abstracts carry no obstruction above Metal4, and the block puts Metal5 supply straps over them at a 20 um pitch.
+The SRAM abstracts carry no obstruction above Metal4, and the block runs 14 Metal5 supply straps over each of them, VDD and VSS alternating every 10 um.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views for the chip into ``build/handoff/`` from the final routed database.
+``make handoff`` builds the views for the chip into ``build/handoff/`` from ECO 1's final database and its GDS.
 They are generated and are not kept in the repository.
 
 - GDS of the block, with the kit's SRAM layouts merged.
 - LEF abstract with the outline, the signal pins and their layers, obstructions on Metal1 to TopMetal1, and the TopMetal1 supply pins.
 - Liberty timing models at the slow, typical and fast corners, for func and for shift (six models).
 - Gate-level Verilog netlist, with and without supply pins.
-- SPEF at each corner.
+- SPEF at each corner, which is sign-off's own extraction when sign-off's record names the same database.
 - SDC of func and of shift.
 
-The views describe the run that built them; those of signoff-5 are listed in the README with their figures.
+The views describe the database that built them.
 
 What sign-off did not check
 ---------------------------
 
-These items were not covered by sign-off in signoff-5, or rest on an abstract or a typical-only model.
+These items were not covered by sign-off of ECO 1 in release-1.1, or rest on an abstract or a typical-only model.
 
 =====================  =======================================================================================================
 area                   what was left out
 =====================  =======================================================================================================
-DRC                    The SRAMs were black boxes, and the kit's layout inside them was not checked.
-density                No density rule was checked, and no metal fill was inserted (the fill step copies the routed database).
+DRC                    Not given for release-1.1, because sign-off's DRC of ECO 1 had not reported when this table was written.
+density                No metal fill was inserted (the database holds no fill shapes), and no density figure is given here.
                        The kit asks for 35% to 60% on Metal1 to Metal5 and 25% to 70% on TopMetal1 and TopMetal2 in
                        200 um windows, and the TopMetal1 straps cover about 6% of the area. Fill must therefore be added
                        over the whole outline before tape-out, and the merged GDS checked for density.
 LVS                    The SRAMs were black boxes, compared by their pins.
-routing                The router's own checker skips some LEF58_ENCLOSURE rules of the kit's LEF, and the KLayout deck
-                       that DRC runs (862 rules) was clean.
+routing                The router's own checker skips some LEF58_ENCLOSURE rules of the kit's LEF.
+extraction             The kit's extraction rules are nominal only, so sign-off takes maximum and minimum RC as their
+                       capacitance times 1.12 and 0.88, with nominal resistance.
 IR drop                Static only, with ideal supplies along every TopMetal1 pin, at the typical corner with power from a
                        simulation without cell delays (glitch power left out). Each SRAM's current enters at its Metal4
                        supply pins from its abstract. No dynamic drop was analysed.
-power                  132.7 mW at the typical corner only, from the same simulation. This figure is an estimate.
+power                  132.3 mW at the typical corner only, from the same simulation. This figure is an estimate.
 SRAM timing            The fast corner pairs the cells at -40 C with the kit's SRAM model at -55 C, the only fast
                        SRAM model in the kit.
 capture                Not timed, as given in `Test`_.
 equivalence            Compared with scan_en and test_mode at 0, so the scan paths and ``scan_out`` were not compared.
 crossings              Structure only, in func. Gray coding, pulse widths and data stability were left to the testbench,
                        and paths inside the SRAMs between their two clocks were not seen.
-ECO                    The ECO stage repaired on the flow's own extraction (its rules scaled by the kit's corner factors);
-                       sign-off then judged the result on its own extraction.
+ECO                    The frozen design's own ECO stage repaired on the flow's extraction (its rules scaled by the kit's
+                       corner factors), and sign-off then judged the result on its own extraction. ECO 1 repaired
+                       nothing, and its timing was read on sign-off's extraction.
 =====================  =======================================================================================================

@@ -33,7 +33,11 @@ signoff-6  afef839  sign-off   +0.317 ns    0            --           +0.018 ns 
 synth-2    0a7571d  synthesis                                                                    see record
 signoff-7  050c8ba  sign-off   +0.336 ns    0            --           +0.036 ns  0         0    1,221,432 um2 cells
 signoff-8  98d2250  sign-off   +0.336 ns    0            --           +0.039 ns  0         0    1,221,416 um2 cells
+rel-1.1    b49c101  sign-off   +0.307 ns    0            --           +0.038 ns  0         0    1,221,657 um2 cells
+eco1-1     c6cfe49  sign-off   +0.307 ns    0            --           +0.038 ns  --        0    1,221,724 um2 cells
 =========  =======  =========  ===========  ===========  ===========  =========  ========  ===  ==================
+
+rel-1.1 is the frozen design in release-1.1, built from an empty folder in a clean clone of b49c101 at 6 threads, and eco1-1 is ECO 1 built on its final database in the same folder (runs/release-1.1, runs/eco1-1); parasitics-2 compares the project's extraction with sign-off's on rel-1.1's database and has no row.
 
 synth-2 compares the synthesized area of three syntheses of the same RTL (its record gives the figures). signoff-7 ran at 6 threads in a clean clone of 050c8ba, the first build on Yosys's own carry map; it passed sign-off, and ``make signoff`` failed on the ctl_clk skew in the clock report. signoff-8 ran at 6 threads in a clean clone of 98d2250 with signoff-7's flow folder, so only the ECO, the final stage and the checks ran again; every step of ``make signoff`` passed.
 eco-2 is four trials of the ECO stage on signoff-3's routed database; its hold is sign-off's on trial D, and the record gives each trial's figures. signoff-5 ran at 7 threads in a clean clone of b90539e, updated to afef839 during detailed routing (afef839 changes only the ECO stage's edit script); signoff-6 is the same at 7 threads in a clean clone of afef839, with the same figures. Their fab_clk WNS is not given, since sign-off reports the worst over all clocks, which is a fab_clk to ctl_clk crossing under its bounded maximum delay.
