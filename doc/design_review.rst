@@ -137,5 +137,5 @@ Rows R1 to R9 came from the first review, rows R10 to R15 from a second reading 
 
 The two points that the review of revision 1.1 could not check were answered on the routed database of release-1.1.
 The clear decode's tree is split without removing a cell: UNCORRECTABLE keeps every buffer, and the pins of CORRECTED move to a new net, one tree buffer among them whose five loads all belong to CORRECTED (*Keady-DMC specification*, section Revision 1.1).
-The new decode of ID adds one gate ahead of bit 0 of the read data, and the setup slack of the read-data registers on the AHB inputs at slow went from +0.512 to +0.511 ns (runs/eco1-1).
+The new decode of ID adds one gate ahead of bit 0 of the read data, and the worst setup slack of the read-data and count registers at slow stayed at +0.512 ns, on an AHB address input (runs/eco1-1).
 

@@ -473,8 +473,8 @@ These items were not covered by sign-off of ECO 1 in release-1.1, or rest on an 
 =====================  =======================================================================================================
 area                   what was left out
 =====================  =======================================================================================================
-DRC                    Not given for release-1.1, because sign-off's DRC of ECO 1 had not reported when this table was written.
-density                No metal fill was inserted (the database holds no fill shapes), and no density figure is given here.
+DRC                    Sign-off ran 862 rules of the kit's deck on ECO 1's GDS with no marker. The SRAMs were black boxes.
+density                No metal fill was inserted (the database holds no fill shapes), and sign-off did not check density.
                        The kit asks for 35% to 60% on Metal1 to Metal5 and 25% to 70% on TopMetal1 and TopMetal2 in
                        200 um windows, and the TopMetal1 straps cover about 6% of the area. Fill must therefore be added
                        over the whole outline before tape-out, and the merged GDS checked for density.
