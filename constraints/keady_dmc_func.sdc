@@ -67,8 +67,10 @@ set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks fab_clk]
 
 # resets
 # Each reset is asserted asynchronously and released through its own synchronizer, so it is bounded instead
-# of timed to a clock. Half the period of its domain keeps the assertion within one cycle at every register
-# that it reaches, and the removal check is removed because the release is synchronous.
+# of timed to a clock. In func the pin reaches only the two flops of its synchronizer, so half the period of
+# its domain bounds the pin to those two flops. The domain's registers are reached from the second flop
+# through its clear-to-Q arc, which the timing does not follow, so their assertion is not bounded here.
+# The hold check is removed because the release is synchronous.
 set_max_delay 3.75 -ignore_clock_latency -from [get_ports ctl_rst_n]
 set_false_path -hold -from [get_ports ctl_rst_n]
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports fab_rst_n]

@@ -1,6 +1,7 @@
 module dmc_ahb_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         ctl_reset,
 
   input  logic         ahb_hsel,
   input  logic [11:0]  ahb_haddr,
@@ -23,7 +24,7 @@ module dmc_ahb_regs (
   output logic         fab_irq
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4B44_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4B44_0101;
 
   // register word indices
   localparam logic [9:0] WORD_ID         = 10'd0;
@@ -95,6 +96,7 @@ module dmc_ahb_regs (
 
   // data phase of a write
   logic       write_active;
+  logic       config_write_active;
   logic [9:0] write_word;
   logic [3:0] write_lanes;
   logic       error_first_cycle;
@@ -148,25 +150,33 @@ module dmc_ahb_regs (
     int_enable_next = int_enable;
     int_status_next = int_status;
 
+    if (config_write_active) begin
+      case (write_word)
+        WORD_CTRL:    ctrl_next    = merged(ctrl, CTRL_FIELDS, write_mask, write_value);
+        WORD_TIMING0: timing0_next = merged(timing0, TIMING0_FIELDS, write_mask, write_value);
+        WORD_TIMING1: timing1_next = merged(timing1, TIMING1_FIELDS, write_mask, write_value);
+        WORD_TIMING2: timing2_next = merged(timing2, TIMING2_FIELDS, write_mask, write_value);
+        WORD_INIT:    init_next    = merged(init, INIT_FIELDS, write_mask, write_value);
+        WORD_SCRUB:   scrub_next   = merged(scrub, SCRUB_FIELDS, write_mask, write_value);
+        default: ;
+      endcase
+    end
+
     if (write_active) begin
       case (write_word)
-        WORD_CTRL:       ctrl_next       = merged(ctrl, CTRL_FIELDS, write_mask, write_value);
-        WORD_TIMING0:    timing0_next    = merged(timing0, TIMING0_FIELDS, write_mask, write_value);
-        WORD_TIMING1:    timing1_next    = merged(timing1, TIMING1_FIELDS, write_mask, write_value);
-        WORD_TIMING2:    timing2_next    = merged(timing2, TIMING2_FIELDS, write_mask, write_value);
-        WORD_INIT:       init_next       = merged(init, INIT_FIELDS, write_mask, write_value);
-        WORD_SCRUB:      scrub_next      = merged(scrub, SCRUB_FIELDS, write_mask, write_value);
         WORD_INT_ENABLE: int_enable_next = write_value[2:0] | (int_enable & ~write_mask[2:0]);
         WORD_INT_STATUS: int_status_next = int_status & ~write_value[2:0];
         default: ;
       endcase
     end
 
-    // any write clears both counts, events on the same edge still count
+    // a write clears each count whose bytes it writes, events on the same edge still count
     count_corrected_next     = count_corrected;
     count_uncorrectable_next = count_uncorrectable;
-    if (write_active && (write_word == WORD_ERR_COUNT)) begin
-      count_corrected_next     = 16'd0;
+    if (write_active && (write_word == WORD_ERR_COUNT) && (write_lanes[0] || write_lanes[1])) begin
+      count_corrected_next = 16'd0;
+    end
+    if (write_active && (write_word == WORD_ERR_COUNT) && (write_lanes[2] || write_lanes[3])) begin
       count_uncorrectable_next = 16'd0;
     end
     sum_corrected     = {1'b0, count_corrected_next} + {1'b0, delta_corrected};
@@ -212,15 +222,7 @@ module dmc_ahb_regs (
       ahb_hreadyout       <= 1'b1;
       ahb_hresp           <= 1'b0;
       write_active        <= 1'b0;
-      write_word          <= '0;
-      write_lanes         <= '0;
       error_first_cycle   <= 1'b0;
-      ctrl                <= '0;
-      timing0             <= TIMING0_RESET;
-      timing1             <= TIMING1_RESET;
-      timing2             <= TIMING2_RESET;
-      init                <= INIT_RESET;
-      scrub               <= SCRUB_RESET;
       int_status          <= '0;
       int_enable          <= '0;
       count_corrected     <= '0;
@@ -235,8 +237,6 @@ module dmc_ahb_regs (
 
       // transfer response
       write_active       <= address_phase & ahb_hwrite & !address_error;
-      write_word         <= address_word;
-      write_lanes        <= address_lanes;
       error_first_cycle  <= address_phase & address_error;
       ahb_hreadyout      <= !(address_phase & address_error);
       ahb_hresp          <= (address_phase & address_error) | error_first_cycle;
@@ -245,12 +245,6 @@ module dmc_ahb_regs (
       end
 
       // registers
-      ctrl                <= ctrl_next;
-      timing0             <= timing0_next;
-      timing1             <= timing1_next;
-      timing2             <= timing2_next;
-      init                <= init_next;
-      scrub               <= scrub_next;
       int_status          <= int_status_next;
       int_enable          <= int_enable_next;
       count_corrected     <= count_corrected_next;
@@ -265,6 +259,31 @@ module dmc_ahb_regs (
         init_done_seen     <= status_fab[0];
         status_primed      <= 1'b1;
       end
+    end
+  end
+
+  // CTRL, TIMING0 to TIMING2, INIT and SCRUB keep their values across a fab reset alone, so that the
+  // copy sent after it keeps the timing that the DRAM runs with. They return to their reset values only
+  // while the ctl side is in reset too. Their write decode has no asynchronous reset, so that a reset
+  // falling during a write never changes their inputs between edges.
+  always_ff @(posedge clk) begin
+    config_write_active <= address_phase & ahb_hwrite & !address_error & rst_n;
+    write_word          <= address_word;
+    write_lanes         <= address_lanes;
+    if (!rst_n && ctl_reset) begin
+      ctrl    <= '0;
+      timing0 <= TIMING0_RESET;
+      timing1 <= TIMING1_RESET;
+      timing2 <= TIMING2_RESET;
+      init    <= INIT_RESET;
+      scrub   <= SCRUB_RESET;
+    end else begin
+      ctrl    <= ctrl_next;
+      timing0 <= timing0_next;
+      timing1 <= timing1_next;
+      timing2 <= timing2_next;
+      init    <= init_next;
+      scrub   <= scrub_next;
     end
   end
 

@@ -2,6 +2,7 @@ module dmc_config_sync (
   input  logic         fab_clk,
   input  logic         fab_rst_n,
   input  logic         fab_link_hold,
+  input  logic         ctl_link_hold,
   input  logic [191:0] config_fab,
   input  logic         config_write,
   output logic         config_busy,
@@ -27,14 +28,17 @@ module dmc_config_sync (
   logic         config_wanted;
   logic         config_open;
   logic         config_start;
+  logic         config_load;
   logic [191:0] config_shadow;
 
-  assign config_open  = config_request != config_acknowledge_fab;
+  assign config_open  = (config_request != config_acknowledge_fab) | config_load;
   assign config_start = config_wanted & !config_open & !fab_link_hold;
 
-  // the shadow has no reset, so that a fab reset never changes it under a ctl capture
+  // The shadow has no reset, so that a fab reset never changes it under a ctl capture. Its load enable
+  // is a flop of its own, which a fab reset holds at 0, because an enable decoded from flops that the
+  // reset changes at different times can pulse as the reset falls.
   always_ff @(posedge fab_clk) begin
-    if (config_start) begin
+    if (config_load) begin
       config_shadow <= config_fab;
     end
   end
@@ -43,14 +47,16 @@ module dmc_config_sync (
   // own reset, and a request left at 1 would apply the copy sent before that reset.
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
+      config_load    <= 1'b0;
       config_request <= 1'b0;
       config_wanted  <= 1'b1;
       config_busy    <= 1'b1;
     end else begin
-      config_request <= !fab_link_hold & (config_request ^ config_start);
+      config_load    <= config_start;
+      config_request <= !fab_link_hold & (config_request ^ config_load);
       config_wanted  <= (config_wanted & !config_start) | config_write | fab_link_hold;
-      config_busy    <= (config_wanted & !config_start) | config_write | fab_link_hold |
-                        ((config_request ^ config_start) != config_acknowledge_fab);
+      config_busy    <= (config_wanted & !config_start) | config_write | fab_link_hold | config_start |
+                        ((config_request ^ config_load) != config_acknowledge_fab);
     end
   end
 
@@ -59,14 +65,17 @@ module dmc_config_sync (
   logic config_acknowledge;
   logic config_apply;
 
-  dmc_sync u_config_request_sync (
+  // One stage deeper than the reset synchronizer, so that a request cleared by a fab reset never
+  // arrives ahead of ctl_link_hold. While the link is held no copy is applied and the acknowledge
+  // follows the cleared request, so that only the copy sent after the reset is applied.
+  dmc_sync #(.STAGES(3)) u_config_request_sync (
     .clk      (ctl_clk),
     .rst_n    (ctl_rst_n),
     .async_in (config_request),
     .sync_out (config_request_ctl)
   );
 
-  assign config_apply = (config_request_ctl != config_acknowledge) & (config_apply_ok | !config_valid);
+  assign config_apply = (config_request_ctl != config_acknowledge) & (config_apply_ok | !config_valid) & !ctl_link_hold;
 
   always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
     if (!ctl_rst_n) begin
@@ -75,12 +84,14 @@ module dmc_config_sync (
       config_valid       <= 1'b0;
       config_pending     <= 1'b0;
     end else begin
-      if (config_apply) begin
+      if (ctl_link_hold) begin
+        config_acknowledge <= 1'b0;
+      end else if (config_apply) begin
         config_acknowledge <= config_request_ctl;
         config_ctl         <= config_shadow;
         config_valid       <= 1'b1;
       end
-      config_pending <= (config_request_ctl != config_acknowledge) & !config_apply;
+      config_pending <= (config_request_ctl != config_acknowledge) & !config_apply & !ctl_link_hold;
     end
   end
 
@@ -94,20 +105,24 @@ module dmc_config_sync (
   // status snapshot, ctl side
   logic         status_request_ctl;
   logic         status_acknowledge;
+  logic         status_load;
   logic [127:0] status_shadow;
 
-  // no reset here either, so that a ctl reset never changes the shadow under a fab capture
+  // no reset here either, so that a ctl reset never changes the shadow under a fab capture, and a load
+  // enable of its own for the same reason as the configuration shadow's
   always_ff @(posedge ctl_clk) begin
-    if (status_request_ctl != status_acknowledge) begin
+    if (status_load) begin
       status_shadow <= status_ctl;
     end
   end
 
   always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
     if (!ctl_rst_n) begin
+      status_load        <= 1'b0;
       status_acknowledge <= 1'b0;
     end else begin
-      status_acknowledge <= status_request_ctl;
+      status_load        <= (status_request_ctl != status_acknowledge) & !status_load;
+      status_acknowledge <= status_acknowledge ^ status_load;
     end
   end
 
@@ -131,7 +146,9 @@ module dmc_config_sync (
     .sync_out (status_request_ctl)
   );
 
-  dmc_sync u_status_acknowledge_sync (
+  // one stage deeper than the reset synchronizer, so that an acknowledge cleared by a ctl reset never
+  // arrives ahead of fab_link_hold
+  dmc_sync #(.STAGES(3)) u_status_acknowledge_sync (
     .clk      (fab_clk),
     .rst_n    (fab_rst_n),
     .async_in (status_acknowledge),

@@ -21,6 +21,9 @@ module dmc_dfi_command (
   input  logic [25:0] window_line,
 
   output logic        init_done,
+  output logic [3:0]  mode_cl,
+  output logic [3:0]  mode_cwl,
+  output logic [4:0]  mode_write_recovery,
   output logic        ctrlupd_busy,
 
   output logic [63:0] dfi_address,
@@ -153,24 +156,31 @@ module dmc_dfi_command (
     end
   end
 
-  // mode register values
+  // mode register values, with TWR rounded up to a coded write recovery
   logic [2:0]  write_recovery_code;
+  logic [4:0]  write_recovery;
   logic [15:0] mode0;
   logic [15:0] mode2;
 
   always_comb begin
     if (config_twr <= 4'd5) begin
       write_recovery_code = 3'd1;
+      write_recovery      = 5'd5;
     end else if (config_twr <= 4'd8) begin
       write_recovery_code = 3'(config_twr - 4'd4);
+      write_recovery      = 5'(config_twr);
     end else if (config_twr <= 4'd10) begin
       write_recovery_code = 3'd5;
+      write_recovery      = 5'd10;
     end else if (config_twr <= 4'd12) begin
       write_recovery_code = 3'd6;
+      write_recovery      = 5'd12;
     end else if (config_twr <= 4'd14) begin
       write_recovery_code = 3'd7;
+      write_recovery      = 5'd14;
     end else begin
       write_recovery_code = 3'd0;
+      write_recovery      = 5'd16;
     end
 
     mode0 = {4'b0000, write_recovery_code, 1'b1, 1'b0, 3'(config_cl - 4'd4), 4'b0000};
@@ -268,6 +278,24 @@ module dmc_dfi_command (
         default: begin
         end
       endcase
+    end
+  end
+
+  // The DRAM keeps the latencies of its mode registers until it is initialized again, so the
+  // command and data timing use the values written into MR0 and MR2, not the later copies.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_cl             <= 4'd7;
+      mode_cwl            <= 4'd6;
+      mode_write_recovery <= 5'd8;
+    end else begin
+      if (init_state == INIT_MODE2) begin
+        mode_cwl <= config_cwl;
+      end
+      if (init_state == INIT_MODE0) begin
+        mode_cl             <= config_cl;
+        mode_write_recovery <= write_recovery;
+      end
     end
   end
 

@@ -116,10 +116,22 @@ module dmc_read_path (
   logic [5:0]       held_corrected;
   logic [5:0]       held_uncorrectable;
   logic [3:1]       held_select;
+  logic [3:0]       start_valid;
   logic             line_complete;
   logic [7:0][31:0] decoded_data;
   logic [7:0]       beat_corrected;
   logic [7:0]       beat_uncorrectable;
+
+  // The next burst can start in the cycle that completes a held one, so the
+  // phases that complete the held burst are masked before the start is decoded.
+  always_comb begin
+    case (held_select)
+      3'b001:  start_valid = capture_valid & 4'b1000;
+      3'b010:  start_valid = capture_valid & 4'b1100;
+      3'b100:  start_valid = capture_valid & 4'b1110;
+      default: start_valid = capture_valid;
+    endcase
+  end
 
   always_comb begin
     line_complete      = 1'b0;
@@ -151,10 +163,8 @@ module dmc_read_path (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_select <= 3'd0;
-    end else if (held_select != 3'd0) begin
-      held_select <= 3'd0;
     end else begin
-      case (capture_valid)
+      case (start_valid)
         4'b1000: held_select <= 3'b001;
         4'b1100: held_select <= 3'b010;
         4'b1110: held_select <= 3'b100;
@@ -164,7 +174,7 @@ module dmc_read_path (
   end
 
   always_ff @(posedge clk) begin
-    case (capture_valid)
+    case (start_valid)
       4'b1000: begin
         held_decoded[1:0]       <= capture_decoded[7:6];
         held_corrected[1:0]     <= capture_corrected[7:6];

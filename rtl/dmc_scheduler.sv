@@ -6,13 +6,13 @@ module dmc_scheduler #(
   input  logic                        link_hold,
   input  logic                        link_clear,
 
-  input  logic [3:0]                  config_cl,
-  input  logic [3:0]                  config_cwl,
+  input  logic [3:0]                  mode_cl,
+  input  logic [3:0]                  mode_cwl,
+  input  logic [4:0]                  mode_write_recovery,
   input  logic [3:0]                  config_trcd,
   input  logic [3:0]                  config_trp,
   input  logic [5:0]                  config_tras,
   input  logic [3:0]                  config_trtp,
-  input  logic [3:0]                  config_twr,
   input  logic [3:0]                  config_twtr,
   input  logic [3:0]                  config_trrd,
   input  logic [5:0]                  config_tfaw,
@@ -103,14 +103,14 @@ module dmc_scheduler #(
   logic [6:0] write_recovery;
   logic [6:0] read_recovery;
 
-  assign write_recovery = 7'(trcd_setting) + 7'(config_cwl) + 7'd4 + 7'(config_twr);
+  assign write_recovery = 7'(trcd_setting) + 7'(mode_cwl) + 7'd4 + 7'(mode_write_recovery);
   assign read_recovery  = 7'(trcd_setting) + 7'(config_trtp);
   assign cycle_write    = ((write_recovery > 7'(config_tras)) ? write_recovery : 7'(config_tras)) + 7'(config_trp);
   assign cycle_read     = ((read_recovery > 7'(config_tras)) ? read_recovery : 7'(config_tras)) + 7'(config_trp);
 
   // CAS to CAS rules as window start offsets, in which tRCD cancels
-  assign write_to_read = 6'(config_cwl) + 6'(config_twtr) + 6'd1;
-  assign read_to_write = (5'(config_cl) + 5'd9 > 5'(config_cwl)) ? 5'(config_cl) + 5'd9 - 5'(config_cwl) : 5'd0;
+  assign write_to_read = 6'(mode_cwl) + 6'(config_twtr) + 6'd1;
+  assign read_to_write = (5'(mode_cl) + 5'd9 > 5'(mode_cwl)) ? 5'(mode_cl) + 5'd9 - 5'(mode_cwl) : 5'd0;
 
   // The reload values for each start phase are registered, because the flops of the
   // copy are placed far from the select loop. They trail the copy by one cycle, in
@@ -149,8 +149,8 @@ module dmc_scheduler #(
       next_rtw           <= '0;
       next_rfc           <= '0;
     end else begin
-      cl   <= config_cl;
-      cwl  <= config_cwl;
+      cl   <= mode_cl;
+      cwl  <= mode_cwl;
       trcd <= trcd_setting;
       for (int d = 0; d < 4; d++) begin
         next_window[d]        <= 6'(later(3'(d), 10'(config_window)));
@@ -181,12 +181,13 @@ module dmc_scheduler #(
   logic [4:0]      rtw_ready;
   logic [7:0][6:0] bank_ready;
 
-  // the read path drains a decoded line in 12 DRAM clocks, so a read may
-  // start once the line two reads back has drained, with 3 clocks of
-  // margin for the rounding of its phases to cycles, and never within 8
-  // clocks of the last read, so that no cycle carries two bursts
-  logic [4:0]      slot_drained;
-  logic [4:0]      slot_free_ready;
+  // The read path drains a decoded line in 12 DRAM clocks, so a read may start once the line two reads
+  // back has drained. The PHY may return any read from 4 to 16 phases after its dfi_rddata_en, so the
+  // drain is counted from the latest arrival and the next read's data from its earliest.
+  localparam int READ_LATENCY_SPREAD = 12;
+
+  logic [5:0]      slot_drained;
+  logic [5:0]      slot_free_ready;
 
   // Every counter has flags beside it that hold (counter <= t) for each t that the rank and bank rules
   // compare with. They are loaded from compares of the counter's candidate values, which run beside the
@@ -491,25 +492,20 @@ module dmc_scheduler #(
   logic [3:0][4:0] next_command_refresh;
   logic [3:0][3:0] next_ccd_write;
   logic [3:0][3:0] next_ccd_read;
-  logic [3:0][4:0] next_slot_drained;
-  logic [3:0][4:0] next_slot_free;
+  logic [3:0][5:0] next_slot_drained;
+  logic [5:0]      next_slot_free;
 
   always_comb begin
     for (int d = 0; d < 4; d++) begin
       next_command_refresh[d] = 5'(later(3'(d), 10'd1));
       next_ccd_write[d]       = 4'(later(3'(d), 10'd4));
       next_ccd_read[d]        = 4'(later(3'(d + 3), 10'd4));
-      next_slot_drained[d]    = 5'(later(3'(d), 10'd12));
-      if (slot_drained > 5'(d)) begin
-        next_slot_drained[d]  = 5'(later(3'd0, 10'(slot_drained) + 10'd12));
+      next_slot_drained[d]    = 6'(later(3'(d), 10'(READ_LATENCY_SPREAD) + 10'd12));
+      if (slot_drained > 6'(d + READ_LATENCY_SPREAD)) begin
+        next_slot_drained[d]  = 6'(later(3'd0, 10'(slot_drained) + 10'd12));
       end
     end
-    for (int d = 0; d < 4; d++) begin
-      next_slot_free[d] = 5'(later(3'd0, 10'(slot_drained) + 10'd3));
-      if (next_slot_free[d] < 5'(later(3'(d), 10'd8))) begin
-        next_slot_free[d] = 5'(later(3'(d), 10'd8));
-      end
-    end
+    next_slot_free = 6'(later(3'd0, 10'(slot_drained)));
   end
 
   function automatic logic [9:0] count_down(input logic [9:0] value);
@@ -528,7 +524,7 @@ module dmc_scheduler #(
   logic [3:0][6:0] ccd_write_load;
   logic [3:0][6:0] wtr_load;
   logic [3:0][6:0] rtw_load;
-  logic [3:0][6:0] slot_free_load;
+  logic [3:0]      slot_free_load;
   logic [3:0][6:0] bank_read_load;
   logic [3:0][6:0] bank_write_load;
 
@@ -545,10 +541,10 @@ module dmc_scheduler #(
       ccd_write_load[d]       = at_most(10'(next_ccd_write[d]), 10'd0);
       wtr_load[d]             = at_most(10'(next_wtr[d]), 10'd0);
       rtw_load[d]             = at_most(10'(next_rtw[d]), 10'd0);
-      slot_free_load[d]       = at_most(10'(next_slot_free[d]), 10'd0);
       bank_read_load[d]       = at_most(10'(next_bank_read[d]), 10'd0);
       bank_write_load[d]      = at_most(10'(next_bank_write[d]), 10'd0);
     end
+    slot_free_load = 4'(at_most(10'(next_slot_free), 10'd0));
   end
 
   function automatic logic [6:0] pick(input logic [3:0] phase, input logic [3:0][6:0] flags);
@@ -597,8 +593,8 @@ module dmc_scheduler #(
       ccd_ready     <= 4'(count_down(10'(ccd_ready)));
       wtr_ready     <= 6'(count_down(10'(wtr_ready)));
       rtw_ready     <= 5'(count_down(10'(rtw_ready)));
-      slot_drained    <= 5'(count_down(10'(slot_drained)));
-      slot_free_ready <= 5'(count_down(10'(slot_free_ready)));
+      slot_drained    <= 6'(count_down(10'(slot_drained)));
+      slot_free_ready <= 6'(count_down(10'(slot_free_ready)));
       for (int i = 0; i < 4; i++) begin
         faw_ready[i] <= 7'(count_down(10'(faw_ready[i])));
       end
@@ -645,8 +641,8 @@ module dmc_scheduler #(
             rtw_ready       <= next_rtw[select_start];
             rtw_met         <= 4'(pick(select_phase, rtw_load));
             slot_drained    <= next_slot_drained[select_start];
-            slot_free_ready <= next_slot_free[select_start];
-            slot_free_met   <= 4'(pick(select_phase, slot_free_load));
+            slot_free_ready <= next_slot_free;
+            slot_free_met   <= slot_free_load;
           end else begin
             command_ready <= next_command_write[select_start];
             command_met   <= pick(select_phase, command_write_load);

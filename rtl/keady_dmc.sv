@@ -169,6 +169,20 @@ module keady_dmc #(
     end
   end
 
+  // The registers that the ctl copy is made from are cleared only when both domains are in reset, so
+  // this synchronizer has no reset of its own: a fab reset must not hide the ctl reset from them.
+  logic ctl_active_regs;
+  logic ctl_reset_fab;
+
+  dmc_sync u_ctl_reset_to_regs (
+    .clk      (fab_clk_int),
+    .rst_n    (1'b1),
+    .async_in (ctl_rst_sync_n),
+    .sync_out (ctl_active_regs)
+  );
+
+  assign ctl_reset_fab = !ctl_active_regs;
+
   // configuration fields of the ctl copy
   logic [191:0] config_fab;
   logic         config_write;
@@ -297,6 +311,7 @@ module keady_dmc #(
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
+    .ctl_reset     (ctl_reset_fab),
     .config_fab    (config_fab),
     .config_write  (config_write),
     .config_busy   (config_busy),
@@ -309,6 +324,7 @@ module keady_dmc #(
     .fab_clk         (fab_clk_int),
     .fab_rst_n       (fab_rst_sync_n),
     .fab_link_hold   (fab_link_hold),
+    .ctl_link_hold   (ctl_link_hold),
     .config_fab      (config_fab),
     .config_write    (config_write),
     .config_busy     (config_busy),
@@ -471,6 +487,9 @@ module keady_dmc #(
   logic [25:0]       scrub_line;
 
   logic              init_done;
+  logic [3:0]        mode_cl;
+  logic [3:0]        mode_cwl;
+  logic [4:0]        mode_write_recovery;
   logic              ctrlupd_busy;
   logic [3:0]        timing_cl;
   logic [3:0]        timing_cwl;
@@ -533,13 +552,13 @@ module keady_dmc #(
     .rst_n               (ctl_rst_sync_n),
     .link_hold           (ctl_link_hold),
     .link_clear          (ctl_link_clear),
-    .config_cl           (config_cl),
-    .config_cwl          (config_cwl),
+    .mode_cl             (mode_cl),
+    .mode_cwl            (mode_cwl),
+    .mode_write_recovery (mode_write_recovery),
     .config_trcd         (config_trcd),
     .config_trp          (config_trp),
     .config_tras         (config_tras),
     .config_trtp         (config_trtp),
-    .config_twr          (config_twr),
     .config_twtr         (config_twtr),
     .config_trrd         (config_trrd),
     .config_tfaw         (config_tfaw),
@@ -713,6 +732,9 @@ module keady_dmc #(
     .window_start          (window_start),
     .window_line           (window_line),
     .init_done             (init_done),
+    .mode_cl               (mode_cl),
+    .mode_cwl              (mode_cwl),
+    .mode_write_recovery   (mode_write_recovery),
     .ctrlupd_busy          (ctrlupd_busy),
     .dfi_address           (dfi_address),
     .dfi_bank              (dfi_bank),
