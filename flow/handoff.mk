@@ -1,8 +1,8 @@
-# hand-off views for chip integration, from the final database of ECO 1 (release 1.1)
+# hand-off views for chip integration, from the final database
 HANDOFF_DIR ?= build/handoff
-HANDOFF_DATABASE ?= $(ECO1_RESULTS)/6_final.odb
-HANDOFF_GDS ?= $(ECO1_RESULTS)/6_final.gds
-HANDOFF_SIGNOFF ?= $(ECO1_WORK)/signoff/full
+HANDOFF_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(FLOW_RESULTS)/6_final.gds
+HANDOFF_SIGNOFF ?= build/signoff/full
 HANDOFF_THREADS ?= 2
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -49,10 +49,10 @@ endef
 
 .PHONY: handoff handoff-check handoff-bad
 
-# The views are rebuilt from scratch each time, from the database of the last make eco1.
+# The views are rebuilt from scratch each time, from the database of the last make final.
 handoff:
 	@for file in $(HANDOFF_DATABASE) $(HANDOFF_GDS); do \
-		test -s $$file || { echo "FAIL: $$file is missing; run make eco1 first"; exit 1; }; \
+		test -s $$file || { echo "FAIL: $$file is missing; run make final first"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/logs

@@ -86,8 +86,14 @@ reason = "Gray ring pointers, three flops deep so that a reset's hold arrives no
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_sync.config_request", "u_config_sync.config_acknowledge", "u_config_sync.status_request", "u_config_sync.status_acknowledge"]
-reason = "toggle request and acknowledge of the configuration copy and the status snapshot"
+from = ["u_config_sync.config_acknowledge", "u_config_sync.status_request"]
+reason = "toggle acknowledge of the configuration copy and request of the status snapshot"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.config_request", "u_config_sync.status_acknowledge"]
+stages = 3
+reason = "toggle request of the configuration copy and acknowledge of the status snapshot, three flops deep so that a reset's hold arrives no later than a cleared toggle"
 
 [[crossing]]
 scheme = "qualified"
