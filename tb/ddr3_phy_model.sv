@@ -75,6 +75,14 @@ module ddr3_phy_model (
   bit lenient = 0;
 
   int read_latency = 4;
+  int latency_pattern [$];
+  int latency_low = 0;
+  int latency_high = 0;
+  int latency_bursts = 0;
+  longint last_return_tck = -1000;
+  int shared_cycle_bursts = 0;
+  int recovery_margin = 1000;
+  int refresh_margin = 1000;
   int init_complete_delay = 12;
   bit ctrlupd_enabled = 0;
   int ctrlupd_ack_delay = 3;
@@ -83,6 +91,7 @@ module ddr3_phy_model (
   typedef struct {
     logic [25:0]  line;
     int           pairs;
+    int           latency;
     logic [319:0] data;
   } burst_t;
 
@@ -96,6 +105,7 @@ module ddr3_phy_model (
   longint cke_high_tck = 0;
   longint last_mode_tck = 0;
   int mode_count = 0;
+  logic [15:0] mode_word [4];
   longint zq_tck = 0;
   longint run_tck = 0;
 
@@ -104,6 +114,7 @@ module ddr3_phy_model (
   longint bank_act [8];
   longint bank_precharge [8];
   longint bank_ready [8];
+  longint bank_write [8];
   longint act_history [4];
   longint last_cas = 0;
   longint last_read = 0;
@@ -203,11 +214,26 @@ module ddr3_phy_model (
     endcase
   endfunction
 
-  // a fab reset returns TREFI to its reset value in the controller, so the rate rule starts again there
-  function automatic void restart_refresh_rate(int trefi);
-    refresh_rate = trefi;
-    refresh_owed = 0;
-    refresh_due_tck = refresh_rule_tck + trefi;
+  // read latency of each burst
+
+  function automatic void fixed_read_latency(int phases);
+    read_latency = phases;
+    latency_pattern.delete();
+    latency_low = 0;
+    latency_high = 0;
+  endfunction
+
+  function automatic void alternate_read_latency(int first, int second);
+    latency_pattern = '{first, second};
+    latency_bursts = 0;
+    latency_low = 0;
+    latency_high = 0;
+  endfunction
+
+  function automatic void random_read_latency(int low, int high);
+    latency_pattern.delete();
+    latency_low = low;
+    latency_high = high;
   endfunction
 
   function automatic void begin_change();
@@ -280,7 +306,10 @@ module ddr3_phy_model (
       bank_act[b] = -1000;
       bank_precharge[b] = -1000;
       bank_ready[b] = -1000;
+      bank_write[b] = -1000;
     end
+    for (int i = 0; i < 4; i++)
+      mode_word[i] = '0;
     for (int i = 0; i < 4; i++)
       act_history[i] = -100000;
     last_cas = -1000;
@@ -300,6 +329,7 @@ module ddr3_phy_model (
     end
     write_bursts.delete();
     read_bursts.delete();
+    last_return_tck = -1000;
     ctrlupd_active = 0;
     ctrlupd_due = -1;
   endfunction
@@ -314,13 +344,18 @@ module ddr3_phy_model (
       0: begin
         word[6:4] = 3'(timing[P_CL] - 4);
         word[8] = 1;
-        case (timing[P_TWR])
-          5, 6, 7, 8: recovery = timing[P_TWR] - 4;
-          10: recovery = 5;
-          12: recovery = 6;
-          14: recovery = 7;
-          default: recovery = 0;
-        endcase
+        if (timing[P_TWR] <= 5)
+          recovery = 1;
+        else if (timing[P_TWR] <= 8)
+          recovery = timing[P_TWR] - 4;
+        else if (timing[P_TWR] <= 10)
+          recovery = 5;
+        else if (timing[P_TWR] <= 12)
+          recovery = 6;
+        else if (timing[P_TWR] <= 14)
+          recovery = 7;
+        else
+          recovery = 0;
         word[11:9] = 3'(recovery);
       end
       1: word = 16'h0004;
@@ -352,6 +387,7 @@ module ddr3_phy_model (
       fail($sformatf("MRS number %0d went to MR%0d, expected MR%0d", mode_count, bank, order[mode_count]));
     else if (address != expected_mode(order[mode_count]))
       fail($sformatf("MR%0d written 0x%04h, expected 0x%04h", bank, address, expected_mode(order[mode_count])));
+    mode_word[bank[1:0]] = address;
     last_mode_tck = t;
     mode_count++;
     if (mode_count == 4)
@@ -379,6 +415,26 @@ module ddr3_phy_model (
     enter(S_RUN);
   endfunction
 
+  // latencies and write recovery as the DRAM holds them
+
+  function automatic int mode_cl();
+    return int'(mode_word[0][6:4]) + (mode_word[0][2] ? 12 : 4);
+  endfunction
+
+  function automatic int mode_cwl();
+    return int'(mode_word[2][5:3]) + 5;
+  endfunction
+
+  function automatic int mode_write_recovery();
+    case (mode_word[0][11:9])
+      3'd0: return 16;
+      3'd5: return 10;
+      3'd6: return 12;
+      3'd7: return 14;
+      default: return int'(mode_word[0][11:9]) + 4;
+    endcase
+  endfunction
+
   // bank and rank timing
 
   task automatic activate(longint t, logic [15:0] address, logic [2:0] bank);
@@ -392,15 +448,23 @@ module ddr3_phy_model (
       fail($sformatf("tZQinit: ACT %0d tCK after ZQCL", t - zq_tck));
     if (bank_open[bank])
       fail($sformatf("ACT to bank %0d, which is open", bank));
+    else if (t < bank_ready[bank] && bank_write[bank] >= 0)
+      fail($sformatf("tWR and tRP: ACT to bank %0d at tCK %0d, %0d tCK after WR at %0d, %0d needed (CWL %0d, WR %0d from MR0, tRP %0d)",
+                     bank, t, t - bank_write[bank], bank_write[bank], bank_ready[bank] - bank_write[bank], mode_cwl(),
+                     mode_write_recovery(), bank_ready[bank] - bank_precharge[bank]));
     else if (t < bank_ready[bank])
       fail($sformatf("tRP: ACT to bank %0d at tCK %0d, %0d tCK after its precharge at %0d, %0d needed",
                      bank, t, t - bank_precharge[bank], bank_precharge[bank], bank_ready[bank] - bank_precharge[bank]));
+    if (!bank_open[bank] && bank_write[bank] >= 0 && t - bank_ready[bank] < recovery_margin)
+      recovery_margin = int'(t - bank_ready[bank]);
     if (t < act_history[0] + value(P_TRRD))
       fail($sformatf("tRRD: ACT to bank %0d %0d tCK after the previous ACT", bank, t - act_history[0]));
     if (t < act_history[3] + value(P_TFAW))
       fail($sformatf("tFAW: fifth ACT %0d tCK after the first", t - act_history[3]));
     if (t < last_refresh + value(P_TRFC))
-      fail($sformatf("tRFC: ACT %0d tCK after REF", t - last_refresh));
+      fail($sformatf("tRFC: ACT %0d tCK after REF, %0d needed", t - last_refresh, value(P_TRFC)));
+    if (t - last_refresh - value(P_TRFC) < refresh_margin)
+      refresh_margin = int'(t - last_refresh - value(P_TRFC));
     for (int i = 3; i > 0; i--)
       act_history[i] = act_history[i - 1];
     act_history[0] = t;
@@ -433,28 +497,29 @@ module ddr3_phy_model (
       fail($sformatf("tRCD: %s to bank %0d %0d tCK after ACT", name, bank, t - bank_act[bank]));
     if (t < last_cas + 4)
       fail($sformatf("tCCD: %s %0d tCK after the previous CAS", name, t - last_cas));
-    if (is_write && t < last_read + timing[P_CL] + 6 - timing[P_CWL])
-      fail($sformatf("read to write turnaround: WR %0d tCK after RD, %0d needed", t - last_read, timing[P_CL] + 6 - timing[P_CWL]));
-    if (!is_write && t < last_write + timing[P_CWL] + 4 + value(P_TWTR))
-      fail($sformatf("tWTR: RD %0d tCK after WR, %0d needed", t - last_write, timing[P_CWL] + 4 + value(P_TWTR)));
+    if (is_write && t < last_read + mode_cl() + 6 - mode_cwl())
+      fail($sformatf("read to write turnaround: WR %0d tCK after RD, %0d needed", t - last_read, mode_cl() + 6 - mode_cwl()));
+    if (!is_write && t < last_write + mode_cwl() + 4 + value(P_TWTR))
+      fail($sformatf("tWTR: RD %0d tCK after WR, %0d needed", t - last_write, mode_cwl() + 4 + value(P_TWTR)));
 
     line = {bank_row[bank], address[9:3], bank};
     if (is_write) begin
-      precharge = t + timing[P_CWL] + 4 + value(P_TWR);
-      for (longint k = t; k <= t + timing[P_CWL] + 3; k++)
+      precharge = t + mode_cwl() + 4 + mode_write_recovery();
+      for (longint k = t; k <= t + mode_cwl() + 3; k++)
         expect_odt[k % HISTORY] = 1;
       for (int k = 0; k < 4; k++)
-        expect_wrdata_en[(t + timing[P_CWL] + k) % HISTORY] = 1;
+        expect_wrdata_en[(t + mode_cwl() + k) % HISTORY] = 1;
       burst.line = line;
       burst.pairs = 0;
       burst.data = '0;
       write_bursts.push_back(burst);
       last_write = t;
+      bank_write[bank] = t;
     end
     else begin
       precharge = t + value(P_TRTP);
       for (int k = 0; k < 4; k++)
-        expect_rddata_en[(t + timing[P_CL] + k) % HISTORY] = 1;
+        expect_rddata_en[(t + mode_cl() + k) % HISTORY] = 1;
       burst.line = line;
       burst.pairs = 0;
       burst.data = memory.exists(line) ? memory[line] : '0;
@@ -462,6 +527,7 @@ module ddr3_phy_model (
       read_seen <= 1;
       read_line <= line;
       last_read = t;
+      bank_write[bank] = -1000;
     end
     if (precharge < bank_act[bank] + value(P_TRAS))
       precharge = bank_act[bank] + value(P_TRAS);
@@ -599,6 +665,26 @@ module ddr3_phy_model (
 
   // data placement
 
+  // A latency that would start the burst before the last phase of the one ahead of it is lengthened, so bursts
+  // stay in order and never overlap on the bus.
+  function automatic int burst_latency(longint t);
+    int latency;
+    int earliest;
+    earliest = int'(last_return_tck + 1 - t);
+    if (latency_pattern.size() > 0)
+      latency = latency_pattern[latency_bursts % latency_pattern.size()];
+    else if (latency_high > 0)
+      latency = $urandom_range(earliest > latency_low ? earliest : latency_low, latency_high);
+    else
+      latency = read_latency;
+    latency_bursts++;
+    if (latency < earliest)
+      latency = earliest;
+    if ((t + latency) / 4 == last_return_tck / 4)
+      shared_cycle_bursts++;
+    return latency;
+  endfunction
+
   task automatic data_phase(longint t, int p);
     int index;
     burst_t burst;
@@ -606,9 +692,9 @@ module ddr3_phy_model (
     if (dfi_odt[p] != expect_odt[index])
       fail($sformatf("dfi_odt %0d at tCK %0d, expected %0d", dfi_odt[p], t, expect_odt[index]));
     if (dfi_wrdata_en[p] != expect_wrdata_en[index])
-      fail($sformatf("dfi_wrdata_en %0d at tCK %0d, expected %0d (CWL %0d)", dfi_wrdata_en[p], t, expect_wrdata_en[index], timing[P_CWL]));
+      fail($sformatf("dfi_wrdata_en %0d at tCK %0d, expected %0d (CWL %0d in MR2)", dfi_wrdata_en[p], t, expect_wrdata_en[index], mode_cwl()));
     if (dfi_rddata_en[p] != expect_rddata_en[index])
-      fail($sformatf("dfi_rddata_en %0d at tCK %0d, expected %0d (CL %0d)", dfi_rddata_en[p], t, expect_rddata_en[index], timing[P_CL]));
+      fail($sformatf("dfi_rddata_en %0d at tCK %0d, expected %0d (CL %0d in MR0)", dfi_rddata_en[p], t, expect_rddata_en[index], mode_cl()));
     if ((dfi_wrdata_en[p] || dfi_rddata_en[p]) && dfi_phyupd_ack)
       fail($sformatf("data enable at tCK %0d while dfi_phyupd_ack is 1", t));
     if (dfi_wrdata_en[p] && expect_wrdata_en[index] && write_bursts.size() > 0) begin
@@ -629,8 +715,11 @@ module ddr3_phy_model (
     end
     if (dfi_rddata_en[p] && expect_rddata_en[index] && read_bursts.size() > 0) begin
       burst = read_bursts[0];
-      return_valid[(t + read_latency) % HISTORY] = 1;
-      return_data[(t + read_latency) % HISTORY] = burst.data[80 * burst.pairs +: 80];
+      if (burst.pairs == 0)
+        burst.latency = burst_latency(t);
+      return_valid[(t + burst.latency) % HISTORY] = 1;
+      return_data[(t + burst.latency) % HISTORY] = burst.data[80 * burst.pairs +: 80];
+      last_return_tck = t + burst.latency;
       burst.pairs++;
       read_bursts[0] = burst;
       if (burst.pairs == 4)
