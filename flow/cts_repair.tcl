@@ -473,8 +473,10 @@ estimate_parasitics -placement
 # setup and hold repair, every corner
 # Legalizing the repair's new cells moved some cells by over 100 um and took the slow corner from -0.11 to
 # -0.81 ns, so repair and legalization run twice more.
+source $::env(FLOW_ROOT)/flow/rebuffer_chains.tcl
 for {set round 1} {$round <= 3} {incr round} {
   repair_timing_helper
+  remove_rebuffer_chains -placement
   detailed_placement
   estimate_parasitics -placement
   utl::report [format "repair round %d: worst setup %.3f ns, hold %.3f ns" $round \

@@ -3,6 +3,8 @@
 # repaired, as it did after the tree, so setup and hold are repaired once more on the new routes.
 estimate_parasitics -global_routing
 repair_timing_helper
+source $::env(FLOW_ROOT)/flow/rebuffer_chains.tcl
+remove_rebuffer_chains -global_routing
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_last_repair.rpt
