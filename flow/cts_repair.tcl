@@ -454,6 +454,19 @@ proc balance_early_sinks { spread } {
   }
 }
 
+# late leaves
+# On the repaired RTL the tree builder hung three fab_clk leaves of the fabric return registers from a
+# level-6 buffer 1.5 mm to their south, and they came 0.48 ns after any other fab_clk register. A buffer
+# halfway along that trunk made them later still. Before the early sinks are balanced, each leaf whose
+# latest register lies more than 0.5 ns after its domain's earliest moves to the tree net within 350 um
+# that brings it nearest the domain mean, with the procedures and limits of the ECO stage.
+source $::env(FLOW_ROOT)/flow/eco_edits.tcl
+set ::env(ECO_LEAF_SKEW) 0.5
+set ::env(ECO_LEAF_RADIUS) 350
+estimate_parasitics -placement
+eco_leaf_taps [eco_register_domains]
+set_case_analysis 0 [get_ports test_mode]
+
 estimate_parasitics -placement
 balance_early_sinks 0.45
 unset_case_analysis [get_ports test_mode]
