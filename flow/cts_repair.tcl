@@ -394,7 +394,7 @@ while { [llength $nets] > 0 } {
 
 # early sinks
 # The tree builder leaves the registers of one domain spread over about 0.7 ns at the slow corner, mostly
-# sinks hung on upper levels of the tree. Every register more than 0.45 ns ahead of the latest of its clock
+# sinks hung on upper levels of the tree. Every register more than 0.45 ns ahead of its clock's reference
 # gets a delay cell ahead of it. The early sinks of a net lie far apart, and one cell at their centroid drove
 # over 300 fF after routing, so they are grouped by location first and each group of 8 within 60 um gets its
 # own cell. A sink that needs more gets a chain of them over several passes. The SRAM clock pins are left
@@ -402,6 +402,8 @@ while { [llength $nets] > 0 } {
 proc balance_early_sinks { spread } {
   for {set pass 1} {$pass <= 6} {incr pass} {
     set latest [dict create]
+    set sums [dict create]
+    set counts [dict create]
     set sinks {}
     foreach pin [get_pins -hierarchical */CLK] {
       if { ![get_property $pin is_register_clock] } {
@@ -416,12 +418,28 @@ proc balance_early_sinks { spread } {
       if { ![dict exists $latest $clock] || $arrival > [dict get $latest $clock] } {
         dict set latest $clock $arrival
       }
+      if { ![dict exists $sums $clock] } {
+        dict set sums $clock 0.0
+      }
+      dict incr counts $clock
+      dict set sums $clock [expr {[dict get $sums $clock] + $arrival}]
       lappend sinks [list $clock $arrival [sta::sta_to_db_pin $pin]]
+    }
+    # The reference of each clock is set in the first pass, its latest register but at most 0.4 ns after
+    # its mean. In the build of the repaired RTL three fab_clk leaves hung 1.5 mm from their level-6 buffer
+    # came 0.68 ns after the mean, and balancing to them took 695 delay cells; such leaves are left to the
+    # ECO stage's late-leaf taps. In release-1.1 the latest register was 0.30 (fab_clk) and 0.38 ns (ctl_clk)
+    # after the mean.
+    if { $pass == 1 } {
+      set reference [dict create]
+      dict for {clock value} $latest {
+        dict set reference $clock [expr {min($value, [dict get $sums $clock] / [dict get $counts $clock] + 0.4)}]
+      }
     }
     set early [dict create]
     foreach sink $sinks {
       lassign $sink clock arrival iterm
-      set deficit [expr {[dict get $latest $clock] - $spread - $arrival}]
+      set deficit [expr {[dict get $reference $clock] - $spread - $arrival}]
       if { $deficit > 0.03 } {
         dict lappend early [[$iterm getNet] getName] [list $deficit $iterm]
       }
@@ -450,22 +468,9 @@ proc balance_early_sinks { spread } {
       }
     }
     estimate_parasitics -placement
-    utl::report [format "clock balance pass %d: %d delay cells, latest %s" $pass $added $latest]
+    utl::report [format "clock balance pass %d: %d delay cells, latest %s, reference %s" $pass $added $latest $reference]
   }
 }
-
-# late leaves
-# On the repaired RTL the tree builder hung three fab_clk leaves of the fabric return registers from a
-# level-6 buffer 1.5 mm to their south, and they came 0.48 ns after any other fab_clk register. A buffer
-# halfway along that trunk made them later still. Before the early sinks are balanced, each leaf whose
-# latest register lies more than 0.5 ns after its domain's earliest moves to the tree net within 350 um
-# that brings it nearest the domain mean, with the procedures and limits of the ECO stage.
-source $::env(FLOW_ROOT)/flow/eco_edits.tcl
-set ::env(ECO_LEAF_SKEW) 0.5
-set ::env(ECO_LEAF_RADIUS) 350
-estimate_parasitics -placement
-eco_leaf_taps [eco_register_domains]
-set_case_analysis 0 [get_ports test_mode]
 
 estimate_parasitics -placement
 balance_early_sinks 0.45
