@@ -351,19 +351,22 @@ The minimum lengths assume that ctl_clk and fab_clk both run.
 reset          domain      minimum low  effect of this reset alone
 =============  ==========  ===========  =====================================================================================
 ``ctl_rst_n``  ctl_clk     100 ns       The ctl_clk logic is reset and ``dfi_reset_n`` and ``dfi_cke`` fall at once, so the
-                                        DRAM contents are lost. From the fourth fab_clk edge after it falls, the request and
-                                        write-data channels accept nothing, and unanswered requests are discarded, except a
+                                        DRAM contents are lost. From the fourth or fifth fab_clk edge after it falls, the request
+                                        and write-data channels accept nothing, and unanswered requests are discarded, except a
                                         read already being read out, which is returned whole. The registers keep their
                                         values, and DRAM initialization runs again after the configuration copy.
-``fab_rst_n``  fab_clk     100 ns       The fab_clk logic and the registers are reset, and the fabric port accepts nothing.
-                                        From the third ctl_clk edge after it falls, no queued request is started, and queued work is
-                                        discarded. Windows already started finish, and refresh continues.
+``fab_rst_n``  fab_clk     100 ns       The fab_clk logic is reset, and so are the registers except the six that the
+                                        configuration copy is made from, and the fabric port accepts nothing. From the third or
+                                        fourth ctl_clk edge after it falls, no window is chosen for a queued request, and queued
+                                        work is discarded. Windows already started finish, and refresh continues.
 ``io_rst_n``   io_clk      50 ns        The pass-through registers are cleared to 0. Nothing else is affected.
 =============  ==========  ===========  =====================================================================================
 
 After the later of ctl_rst_n and fab_rst_n is released, the fabric port accepts again within 8 fab_clk cycles.
-The constraints bound each reset from its pin to every register it reaches by half a period of its domain in func (3.75 ns, 5.0 ns and 6.25 ns) and by 20 ns in shift.
-In release-1.1 sign-off found at least 3.166 ns of slack against these bounds in func (recovery from ``ctl_rst_n`` at slow) and 15.980 ns in shift (recovery from ``fab_rst_n`` at slow).
+In func the constraints bound each reset from its pin to the two flops of its synchronizer by half a period of its domain (3.75 ns, 5.0 ns and 6.25 ns).
+The other registers of the domain take the reset from the second flop through its clear-to-Q arc, which the timing does not follow, so their assertion is not bounded.
+In shift the pin reaches every register of its domain directly, and the constraints bound it to all of them by 20 ns.
+In release-1.1 sign-off found at least 3.166 ns of slack against the func bounds (recovery from ``ctl_rst_n`` at slow) and 15.980 ns against the shift bound (recovery from ``fab_rst_n`` at slow).
 The path from the chip's reset source to the pin is the chip's.
 
 Test

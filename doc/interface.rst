@@ -66,16 +66,16 @@ port                      dir    description
 
 Read data channel:
 
-========================  =====  ================================================================
+========================  =====  ==========================================================================
 port                      dir    description
-========================  =====  ================================================================
+========================  =====  ==========================================================================
 ``fab_rdata_valid``       out    beat valid
 ``fab_rdata_ready``       in     beat taken on this edge if valid
 ``fab_rdata_data[63:0]``  out    beat data
 ``fab_rdata_id[7:0]``     out    ID of the read request
 ``fab_rdata_last``        out    1 on the fourth beat
-``fab_rdata_error``       out    1 when the beat holds an uncorrectable error
-========================  =====  ================================================================
+``fab_rdata_error``       out    1 when the beat holds an uncorrectable error, whose data is then not defined
+========================  =====  ==========================================================================
 
 ``fab_irq`` (out) is the interrupt, high while any enabled interrupt status bit is set.
 
@@ -93,6 +93,8 @@ Ordering
 ~~~~~~~~
 
 Requests of one class are performed at the DRAM in the order in which they were accepted.
+A partial write takes its place in its class with its read and updates its line at its write-back, in a later window.
+Later requests of its class may be performed before that write-back, except a request to its line, which waits for it and holds back the requests of its class behind it.
 Between classes the order is free, with one exception: a request to a line that has a read-modify-write or a scrub in progress waits until that line has been written back or released.
 Read data is returned in the order in which the reads complete at the DRAM, which can differ from the request order across classes.
 The four beats of one line are returned together, in order, and the ID is that of the request.
@@ -103,13 +105,22 @@ A full and a partial write to the same line in different classes may also be per
 Flow control
 ~~~~~~~~~~~~
 
-``fab_req_ready`` is 0 while the request last accepted cannot yet be placed, because its class has no free descriptor (64 per class) or, for a write, no free write line (16 per class), and while four accepted writes still wait for their data.
+``fab_req_ready`` and ``fab_wdata_ready`` do not depend on valid, so each is set as if a transfer took place on every edge on which it is 1.
+An accepted request is placed, with its descriptor and for a write its write line, in the cycle after its edge.
+It is not placed while an older request waits, while its class has no free descriptor (64 per class) or, for a write, no free write line (16 per class), and, for a read, in a cycle in which the fourth beat of a write is written, because both use the write port of the descriptor SRAMs.
+Up to two requests wait for placement, in order, and up to four accepted writes wait for their data.
+``fab_req_ready`` is 0 in every second cycle while one request waits for placement or three writes wait for data, and it stays 0 while two requests or four writes wait.
 A full class therefore also holds back the requests of other classes that follow it on the port.
-``fab_wdata_ready`` is 0 while no accepted write waits for data.
-A read is started at the DRAM only with a line free in the return ring of 64 lines.
+While the heads of a class are not served, the port takes 69 reads of that class before ``fab_req_ready`` stays 0 (64 descriptors, 3 head registers and 2 requests waiting for placement), or 21 writes (16 write lines, 3 head registers, whose lines are staged as staging buffers come free, and 2 waiting).
+
+``fab_wdata_ready`` is 1 while a placed write owes a beat, so the first beat of a write accepted on edge F is taken on edge F + 2 at the earliest.
+
+A read is started at the DRAM only with a line free in the return ring of 64 lines, and at most 62 reads are started ahead of the read data channel.
 Back-pressure on the read data channel therefore fills the ring and holds back reads, and with them the later requests of their classes, while the writes at the heads of other classes go on.
 ``fab_rdata_valid`` holds its beat until ``fab_rdata_ready`` is 1.
-With the fabric always ready, the port takes one request a fab_clk cycle, one write beat a cycle and gives one read beat a cycle.
+
+With the fabric always ready, the read data channel gives one beat a cycle.
+A stream of one write and three reads, with each write's beats offered from the cycle after its request, takes 8 requests and 8 beats in 9 cycles while its classes have free descriptors and write lines.
 
 Address map
 ~~~~~~~~~~~
@@ -158,14 +169,16 @@ Registers
 ~~~~~~~~~
 
 Fields not listed read as 0 and ignore writes.
-The reset values apply after fab_rst_n.
+A fab reset returns every register to its reset value except CTRL, TIMING0 to TIMING2, INIT and SCRUB.
+These six return to theirs only on fab_clk edges at which the ctl reset, which reaches the fab_clk domain through a two-flop synchronizer, is in force together with the fab reset.
+Both resets held low together for the minimum length in `Resets`_ ensure this.
 
 ========  ===========  ====  =======================================================================
 offset    name         type  fields (reset value)
 ========  ===========  ====  =======================================================================
 0x000     ID           RO    31:0 identification, 0x4B44_0101 (0x4B44_0100 in revision 1.0)
 0x004     CTRL         RW    0 START (0), 1 SCRUB_EN (0), 2 CTRLUPD_EN (0)
-0x008     STATUS       RO    0 INIT_DONE, 1 CONFIG_BUSY, 12:8 REFRESH_CREDIT (two's complement), 16 PHY_UPDATE
+0x008     STATUS       RO    0 INIT_DONE, 1 CONFIG_BUSY, 12:8 REFRESH_CREDIT (two's complement), 16 PHY_UPDATE (1 while dfi_phyupd_ack is 1)
 0x00C     TIMING0      RW    3:0 CL (7), 7:4 CWL (6), 11:8 TRCD (7), 15:12 TRP (7), 21:16 TRAS (20), 27:24 TRTP (4), 31:28 TWR (8)
 0x010     TIMING1      RW    3:0 TWTR (4), 7:4 TRRD (4), 13:8 TFAW (20), 20:16 WINDOW (11)
 0x014     TIMING2      RW    8:0 TRFC (139), 29:16 TREFI (4160)
@@ -178,9 +191,23 @@ offset    name         type  fields (reset value)
 0x030     INT_ENABLE   RW    2:0 enables for INT_STATUS (0)
 ========  ===========  ====  =======================================================================
 
-DRAM timing fields are in DRAM clocks, except TREFI (DRAM clocks) and the INIT fields (units of 256 ctl_clk cycles).
+The TIMING fields are in DRAM clocks, the INIT fields in units of 256 ctl_clk cycles and SCRUB_INTERVAL in units of 16 ctl_clk cycles.
 The defaults are those of DDR3-1066F with 4 Gb devices.
-SCRUB_INTERVAL is in units of 16 ctl_clk cycles.
+
+The controller applies each timing field as programmed and raises none to a DDR3 minimum, so every field must hold at least the device's own value.
+It also needs these values:
+
+=====================  ===================================================================
+field                  values
+=====================  ===================================================================
+CL                     5 to 11, the latencies that MR0 codes with A2 at 0
+CWL                    5 to 12, the latencies that MR2 codes
+TRTP, TWTR, TRRD       4 or more, the DDR3 minimum
+TRFC                   8 or more
+TREFI                  more than TRFC, because every REF takes TRFC
+=====================  ===================================================================
+
+TWR and the other fields take any value, and TRCD 0 acts as 1.
 
 Error counts
 ~~~~~~~~~~~~
@@ -214,17 +241,20 @@ After any write to one of these registers, and after either reset ends, the fab 
 STATUS.CONFIG_BUSY is 1 from the write until the copy is acknowledged.
 Writes made while a copy is on its way are sent in a further copy.
 The ctl side takes a copy only between scheduling windows, so every window runs with one set of values.
-New timing values therefore apply from the first window that starts after the copy arrives.
+New timing values therefore apply from the first window that starts after the copy arrives, except CL, CWL and TWR (see `DRAM initialization`_).
 Timing counters already running finish with the values that loaded them.
+While the ctl side sees a fab reset, it takes no copy and keeps the one that it has, and after the reset it takes only the copy sent after it.
 
 The status registers (STATUS, SCRUB_ADDR, ERR_ADDR and the error counts) are snapshots of ctl_clk state, renewed about every 16 fab_clk cycles.
+STATUS apart from CONFIG_BUSY, SCRUB_ADDR and ERR_ADDR read 0 from a fab reset until their first renewal.
+After a ctl reset they show the ctl side's state from their first renewal, so ERR_ADDR reads 0 until an uncorrectable error is logged, while the error counts keep their values.
 
 Interrupts
 ~~~~~~~~~~
 
-INT_STATUS.UNCORRECTABLE and CORRECTED are set when a new error of that kind is counted.
+INT_STATUS.UNCORRECTABLE and CORRECTED are set when a new error of that kind occurs, also while its count is saturated.
 INIT_DONE is set when DRAM initialization ends.
-A bit stays set until software writes 1 to it.
+A bit stays set until software writes 1 to it, and a bit set on the edge of that write stays set.
 
 DRAM initialization
 -------------------
@@ -245,11 +275,15 @@ The mode register values are:
 MR     value
 =====  ==================================================================================
 MR0    BL8 fixed, read burst sequential, CL as TIMING0.CL (A6:A4 = CL - 4, A2 = 0),
-       DLL reset (A8), write recovery from TIMING0.TWR (A11:A9: 5 to 8 give 1 to 4, 10 gives 5, 12 gives 6)
+       DLL reset (A8), write recovery from TIMING0.TWR (A11:A9 = 1 to 7 for 5, 6, 7, 8, 10, 12 and 14, 0 for 16)
 MR1    0x0004: DLL enabled, output driver RZQ/6, RTT_NOM RZQ/4
 MR2    CWL as TIMING0.CWL (A5:A3 = CWL - 5), all else 0
 MR3    0x0000
 =====  ==================================================================================
+
+Other values of TWR are rounded up to the next coded write recovery, up to 16, and the bank timing uses the rounded value.
+Until the next initialization, the controller times reads, writes and the banks with the CL, CWL and write recovery written into MR0 and MR2.
+A later change of TIMING0.CL, CWL or TWR therefore takes effect only at the next initialization, which a ctl reset starts.
 
 CTRL.START is only read when initialization would start.
 Clearing it later does not stop the DRAM, and a fab reset alone never repeats initialization.
@@ -295,7 +329,7 @@ port                          description
 ``dfi_init_complete``         PHY initialization done
 ``dfi_ctrlupd_ack``           acknowledge of a controller update
 ``dfi_phyupd_req``            PHY update request
-``dfi_phyupd_type[1:0]``      PHY update type, read only for STATUS
+``dfi_phyupd_type[1:0]``      PHY update type, not used
 ============================  =========================================================================
 
 Commands
@@ -311,8 +345,9 @@ Write and read data
 The data of a write command in DRAM clock t is driven with ``dfi_wrdata_en`` in DRAM clocks t + CWL to t + CWL + 3, one phase for each pair of beats (tphy_wrlat = CWL, tphy_wrdata = 0).
 ``dfi_odt`` is 1 from the write command to the last phase of its data.
 For a read command in DRAM clock t, ``dfi_rddata_en`` is 1 in DRAM clocks t + CL to t + CL + 3 (trddata_en = CL).
-The PHY returns the data with ``dfi_rddata_valid`` in four consecutive phases, at most 16 phases after ``dfi_rddata_en`` (tphy_rdlat).
-The controller aligns the data by ``dfi_rddata_valid`` alone.
+The PHY returns each burst with ``dfi_rddata_valid`` in four consecutive phases, from 4 to 16 phases after its ``dfi_rddata_en`` (tphy_rdlat), and the latency may differ from one read to the next.
+Bursts must come in the order of their reads and must not overlap.
+The controller aligns the data by ``dfi_rddata_valid`` alone, also in a cycle that carries the last phases of one burst and the first phases of the next.
 
 Each 40-bit DRAM beat holds 32 data bits in bits 31:0 and 8 check bits in bits 39:32.
 Beat k of a line holds bytes 4k to 4k + 3 of the line.
@@ -320,7 +355,8 @@ Beat k of a line holds bytes 4k to 4k + 3 of the line.
 Updates
 ~~~~~~~
 
-When ``dfi_phyupd_req`` rises, the controller starts no new window, waits until the last command's data has passed, and then sets ``dfi_phyupd_ack`` until the request falls.
+When ``dfi_phyupd_req`` rises, the controller starts no new window except a forced REF, which may still be issued before ``dfi_phyupd_ack`` is set.
+It waits until the last command's write data has been driven and its read data returned, and then sets ``dfi_phyupd_ack`` until the request falls.
 Refresh that falls due meanwhile is postponed and counted in the refresh credit.
 While CTRL.CTRLUPD_EN is 1, the controller sets ``dfi_ctrlupd_req`` after each REF command and holds it until ``dfi_ctrlupd_ack`` is 1 or tRFC has passed.
 
@@ -356,6 +392,7 @@ Scrub
 ~~~~~
 
 While CTRL.SCRUB_EN is 1, a scrub read falls due every SCRUB_INTERVAL x 16 ctl_clk cycles.
+At most one scrub read is due at a time, and SCRUB_INTERVAL 0 makes one due in every cycle.
 A due scrub read is issued in a window that no request, write-back or refresh needs.
 Scrub reads walk through the lines in address order from 0, and SCRUB_ADDR gives the next line.
 A scrub of a clean line writes nothing.
@@ -366,6 +403,7 @@ Refresh
 -------
 
 A REF falls due every TREFI DRAM clocks.
+The tREFI count starts, with the credit at 0, when initialization ends.
 The controller keeps a refresh credit from -8 to +8, which STATUS shows.
 Each REF raises the credit by one, and each TREFI lowers it by one.
 A due REF is postponed while requests are eligible, and the credit falls.
@@ -387,13 +425,16 @@ reset alone               effect
 ========================  =====================================================================================================
 ``ctl_rst_n``             The ctl_clk logic returns to its reset state, and DRAM initialization runs again once the configuration copy arrives.
                           ``dfi_reset_n`` and ``dfi_cke`` go to 0 at once, so the DRAM contents are lost.
-                          From the fourth rising edge of fab_clk after ctl_rst_n falls, the request and write data channels accept nothing.
+                          From the fourth or fifth rising edge of fab_clk after ctl_rst_n falls, the request and write data channels accept nothing.
                           Every request accepted before that edge and not yet answered is discarded.
-                          A read whose line the fab side had already begun to fetch from the return SRAMs is still returned, complete and correct, and every other discarded read gets no data.
-                          The registers keep their values and a new configuration copy is sent after the reset.
-``fab_rst_n``             The fab_clk logic and the registers return to their reset state, and a configuration copy of the reset values is sent after the reset.
+                          The bridge must drop the write beats still owed to discarded writes, because the port takes the next beat that it accepts as the first beat of the next write.
+                          A read is still returned, complete and correct, if the readout of its line from the return SRAMs begins before the third or fourth rising edge of fab_clk after ctl_rst_n falls.
+                          A readout begins three edges before the line's first beat can be valid, and every other discarded read gets no data.
+                          The registers keep their values, and a new configuration copy is sent after the reset.
+``fab_rst_n``             The fab_clk logic returns to its reset state, and so do the registers except CTRL, TIMING0 to TIMING2, INIT and SCRUB.
+                          These keep their values, and the configuration copy sent after the reset carries them, so the controller keeps the timing that it runs with.
                           The fabric port accepts nothing while fab_rst_n is 0.
-                          From the third rising edge of ctl_clk after fab_rst_n falls, no queued request is started.
+                          From the third or fourth rising edge of ctl_clk after fab_rst_n falls, no window is chosen for a queued request.
                           Queued requests and write-backs are discarded, and read data still arriving for discarded reads is dropped.
                           Windows already started finish at the DRAM, and refresh continues.
 ``io_rst_n``              The pass-through registers are cleared to 0. Nothing else is affected.

@@ -105,24 +105,27 @@ Crossings
 
 Every crossing between fab_clk and ctl_clk is one of these:
 
-=============================  ========  =============================================================
+=============================  ========  ==================================================================================
 crossing                       width     scheme
-=============================  ========  =============================================================
+=============================  ========  ==================================================================================
 descriptor ring heads          4 x 7     Gray pointer through three-flop synchronizers
 descriptor ring tails          4 x 7     Gray pointer
 write-line free pointers       4 x 5     Gray pointer
 return ring head and tail      2 x 7     Gray pointer
-configuration copy             192       data held stable, toggle request and acknowledge synchronized
-status snapshot                128       data held stable, toggle request and acknowledge synchronized
-reset state                    2         each domain's synchronized reset, through a two-flop synchronizer
+configuration copy             192       data held stable, toggle request through three flops, acknowledge through two
+status snapshot                128       data held stable, toggle request through two flops, acknowledge through three
+reset state                    3         each domain's synchronized reset through a two-flop synchronizer, and the ctl
+                                         reset again through one without a reset, for the configuration registers
 SRAM contents                            written in one domain, read in the other only after the pointer that covers them
-=============================  ========  =============================================================
+=============================  ========  ==================================================================================
 
 The io_clk domain has no crossing.
-Ring pointers pass three synchronizer flops, one more than the reset state.
-A reset clears the pointers of its own domain at once, and a cleared Gray pointer can jump in several bits, so the other domain must see the reset before it can see the jump.
-With the deeper pointer synchronizers the hold always arrives no later than the pointer, even when the flops resolve metastability in the worst order.
-The configuration and status data registers have no reset, so that a reset never changes them while the other domain captures them.
+Ring pointers, the configuration request and the status acknowledge pass three synchronizer flops, one more than the reset state.
+A reset clears the pointers and toggles of its own domain at once, and a cleared Gray pointer can jump in several bits and a cleared toggle looks like a new one, so the other domain must see the reset before it can see either.
+With the deeper synchronizers the hold always arrives no later than the pointer or toggle, even when the flops resolve metastability in the worst order.
+While the ctl side sees a fab reset, it applies no configuration copy and clears its acknowledge, as the reset clears the request, so after the reset it applies only the copy sent after it.
+The configuration and status shadows, which hold the data while the other domain captures it, have no reset, so that a reset never changes them meanwhile.
+Each is loaded by an enable flop of its own, which the reset of its domain holds at 0, because an enable decoded from flops that the reset changes at slightly different times can pulse as the reset falls and load a mix of old and cleared values.
 A descriptor is published only after its line's four beats are written, and a return line only with its third word.
 
 Resets
@@ -135,6 +138,8 @@ The other domain's reset therefore reaches each domain through a synchronizer an
 On the first edge (hold), selection, pointer sampling and the fabric port's ready flops stop.
 On the next edge (clear), the rings' pointers, the heads, the merge entries, the skid registers and the read-return bookkeeping are cleared.
 State that serves the DRAM (initialization, DFI outputs, bank and rank counters, window sequencer, refresh and scrub pointer) is cleared only by ctl_rst_n, so a fab reset never stops refresh.
+The registers that the configuration copy is made from (CTRL, TIMING0 to TIMING2, INIT and SCRUB) are cleared by a fab reset only on fab_clk edges at which the ctl reset is in force as well, so the copy sent after a fab reset alone carries the timing that the DRAM runs with.
+They see the ctl reset through a synchronizer without a reset of its own, which a fab reset therefore cannot clear.
 
 The minimum reset length of 100 ns covers two to three edges of the other domain's synchronizer and the hold and clear edges at the slower clock (fab_clk, 10 ns), with margin.
 After either reset, the configuration copy starts again, and the ctl side starts neither initialization nor request selection before a complete copy has been applied.
@@ -160,6 +165,7 @@ Scheduling windows
 
 Every access is an ACT and a CAS with auto-precharge in one window of fixed length L DRAM clocks.
 The DDR3-1066F defaults are CL 7, CWL 6, tRCD 7, tRP 7, tRAS 20, tRTP 4, tWR 8, tWTR 4, tRRD 4, tFAW 20 (1 KB page), tRFC 139 (4 Gb) and tREFI 4160, all in DRAM clocks of 1.875 ns and all programmable.
+CL, CWL and tWR are those written into MR0 and MR2 at initialization, with tWR rounded up to its MR0 code, and change only when the DRAM is initialized again.
 
 A write window has its ACT at offset 0 and its WR at offset tRCD (7).
 A read window has its ACT at offset 3 and its RD at offset tRCD + 3 (10), so a read CAS is 3 DRAM clocks later in its window than a write CAS.
@@ -184,7 +190,7 @@ A REF costs its own window, up to two windows for the last banks to precharge an
 
 Windows run back to back while work is eligible.
 With no work the sequencer waits, and a window starts in the first phase after work appears, so commands land on any of the four DFI phases and the write data is placed by a phase shifter.
-The bank and rank counters are kept for every parameter whatever L is, so DRAM timing stays legal with any programmed values, and windows wait when the values do not fit.
+The bank and rank counters are kept for every parameter whatever L is, so DRAM timing stays legal for every programmed value within the limits given in *Keady-DMC interface*, section Registers, and windows wait when the values do not fit.
 
 The command-select loop picks the next window's access in one ctl_clk cycle: counter compare, eligibility, class priority and counter reload.
 Each timing counter keeps beside it one flag for every value that the rank and bank rules compare it with, so the loop starts at flops rather than at magnitude compares.
@@ -197,7 +203,8 @@ When a class 0 request waits for a line that a merge entry holds, class 0 is not
 
 Eligibility:
 
-- A read needs a return line reserved in the return ring and one of the read path's two decoded-line slots free when its data arrives.
+- A read needs a free line in the return ring, and its data must not reach a decoded-line slot before the line of the read two back has left it.
+  The PHY may return any read from 4 to 16 phases after its ``dfi_rddata_en``, so the scheduler counts each line as drained 24 DRAM clocks after its window starts (12 for the spread of arrival and 12 to drain), or 12 DRAM clocks after the line before it, whichever is later, and starts a read window no earlier than the drain of the line two reads back.
 - A write needs its line staged, and becomes eligible two cycles before its last word is captured, because its data is needed only CWL after its CAS.
 - A partial write needs a free merge entry, and is issued as a read of its line into that entry.
 - No request to a line held by a merge entry is issued until the entry is written back or released.
@@ -211,6 +218,7 @@ A write reads its line from the write-data SRAMs after head entry and is eligibl
 From DFI read data to the first corrected word in a return SRAM the budget is 5 cycles.
 Each captured beat is decoded at once, and the decoded beats are aligned into a line in the same cycle, so that the alignment select, which reaches all 320 bits, runs beside the decoders.
 The path then takes capture, decode with alignment into a decoded-line slot, the SRAM input register and the SRAM write, 3 cycles for a burst within one cycle and 4 for one split over two.
+The phases that complete a held burst are masked before the start of the next burst is decoded, so one cycle can carry the end of one burst and the start of the next.
 
 Refresh
 -------
@@ -249,7 +257,7 @@ An uncorrectable scrub read writes nothing back.
 A write-back is sent to the DRAM straight from its merge entry, so the four staging buffers of the queue heads serve only fabric writes.
 An entry that is being sent keeps its line until its data has left, and a link clear does not free it, because its window is already running.
 MERGE_DEPTH sets the number of entries, from 2 to 6.
-The default is 2, the value whose first synthesis came nearest the planned 30,000 cells.
+The default is 2, the value whose first synthesis came nearest the size target of about 30,000 cells.
 
 Ordering model
 --------------
@@ -454,78 +462,34 @@ At the slow corner they reach their loads with up to about 1.1 ns of slew, withi
 Sizes
 -----
 
-========================================  ===================================================
-figure                                    value
-========================================  ===================================================
-cells without buffers and ties            46,427 at MERGE_DEPTH 2 (signoff-1), 50,620 at 4; 47,478 with the flag-based select loop (signoff-3)
-flops                                     7,863 at MERGE_DEPTH 2, 8,525 at 4
-SRAM area                                 770,133 um2
-starting utilization                      52%
-========================================  ===================================================
+=============================================  ==============================================================
+figure                                         value
+=============================================  ==============================================================
+cells at synthesis, target                     about 30,000
+cells without buffers, delay cells and ties    46,735 (99,452 with them)
+cell area without buffers                      749,647 um2
+flops                                          8,391
+SRAM area                                      770,133 um2
+starting utilization                           52%
+=============================================  ==============================================================
 
-The planned size is the first synthesis count, 46,427 cells without buffers and ties at MERGE_DEPTH 2, in place of the 30,000 cells that the requirements estimated.
-The design is register-heavy (the runs record lists the flops by unit), and no function was cut or padded to approach the estimate.
-The cells setting of the locked limits is the ceiling of sign-off's size check, which this count meets.
+The block misses the size target by 56%.
+The design is register-heavy, with 8,391 flops that take 55% of the cell area, more than half of them holding whole lines in the queue heads, the read path and the merge buffer (synth-1 lists the flops by unit).
+The cells setting of the locked limits, 60,000, is the ceiling of sign-off's size check.
 
 Revision 1.1
 ------------
 
-Revision 1.1 changes two registers, and is built as an ECO on the routed database of revision 1.0, which stays frozen.
-A write to ERR_COUNT clears only the counts whose bytes it writes, and ID reads 0x4B44_0101, as the interface specification gives under Error counts.
+Revision 1.1 changes two registers: a write to ERR_COUNT clears only the counts whose bytes it writes, and ID reads 0x4B44_0101, as *Keady-DMC interface*, section Error counts, gives.
+The change is part of the RTL, and the design is built from it by the flow like every other part.
 
-Change at the registers
-~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.1 was first built as ECO 1 on the routed database of revision 1.0, with the change as patches in ``eco/`` and a stage that added 7 cells and routed 20 nets with every other wire held.
+Its stage, patches and sign-off configuration (``signoff/keady_dmc_eco1.toml``) stay in the repository outside the build and CI, and run at commit 14956b1, where the RTL is that of revision 1.0.
 
-In revision 1.0 one decode of a write to word 9 clears both counts.
-Synthesis gives it one gate, whose output goes through a tree of buffers to the 38 gates at the inputs of both counts' adders and of the read data, 19 for each count, since the kit allows a fanout of 8.
-Placement mixed the two counts' loads in that tree.
-In revision 1.1 each count takes the decode gated by its own lanes of the write, bytes 0 and 1 for CORRECTED and bytes 2 and 3 for UNCORRECTABLE.
-UNCORRECTABLE keeps the tree, and CORRECTED leaves it for a net of its own: 14 of its gates and one tree buffer that serves only its other 5 move, through two new buffers of at most eight pins.
-No buffer of the tree is removed.
-Bit 0 of the read data is set in addition on a read of word 0, from the existing read enable and the existing decode of word 0.
-
-===========================================  =====  ==========================================================
-cell                                         count  function
-===========================================  =====  ==========================================================
-sg13g2_or2_1                                 2      bytes of each count in the write
-sg13g2_nand2b_1                              2      clear of each count, active low like the decode
-sg13g2_buf_2                                 2      pins of CORRECTED, eight or fewer each
-sg13g2_a21o_1                                1      bit 0 of the read data on a read of word 0
-===========================================  =====  ==========================================================
-
-How the ECO is built
-~~~~~~~~~~~~~~~~~~~~
-
-The RTL and testbench of revision 1.1 are patches (``eco/``) that make applies to a copy under ``build/eco1``.
-The copy is synthesized on its own with the frozen design's settings, and its netlist is the reference of the ECO's equivalence check.
-The ECO stage (``make eco1``) starts from the frozen design's final database and finds the decode, its tree, the lane registers, the read enable and the decode of word 0 by case analysis on the netlist, never by the names that synthesis, repair or the tree gave them.
-Each new cell takes a run of fill cells next to the cells that it connects, and only the fill under it is replaced.
-No cell of the frozen design moves, and the clock tree is not touched.
-
-The router's incremental mode would also move neighbouring nets and clock trunks, so the ECO routes in a scratch session in which every net that it does not route is held as special wiring with its own shapes.
-A net of the frozen design that only loses loads keeps its wiring up to the loads it keeps, and loses only the branches that led to the moved loads.
-Where that wiring lies over a moved pin, or the net gains a pin or a new driver, the net is routed again whole, like the new nets.
-A held net that the first route cannot pass without a violation is released and routed again in a second route, and the record names it.
-The new wiring is then written into the ECO's database, so every other wire stays as it was.
-The result is the flow variant ``eco1`` beside the frozen design, with its own final database, extraction and GDS.
-
-Goals of the ECO
-~~~~~~~~~~~~~~~~
-
-The ECO's figures follow from the change.
-It adds the 7 cells of the table and needs no hold buffer or antenna diode, so cells_added is at most 7 and cells_moved is 0.
-Its nets are the 7 new ones and 12 of the frozen design: the decode's net, which gets a new driver, the four tree nets that lose loads, the outputs of the four lane registers, and the read enable, the decode of word 0 and the old input of bit 0 of the read data, which each get a new load.
-The held-net route also had to release one neighbour, the output of a gate beside a moved load's pin, so nets_rerouted is at most 20.
-A hold buffer or an antenna diode would add one cell and one net each.
-
-Releases and databases
-~~~~~~~~~~~~~~~~~~~~~~
-
-=========  ============================================  ==========================================
-release    database                                      sign-off configuration
-=========  ============================================  ==========================================
-1.0        final database of the frozen design           ``signoff/keady_dmc.toml``
-1.1        final database of the flow variant eco1       ``signoff/keady_dmc_eco1.toml``
-=========  ============================================  ==========================================
-
-`make signoff` builds both from a clean checkout and signs off both.
+============================================  =============  ==============================================
+release                                       commit         database
+============================================  =============  ==============================================
+1.0                                           afef839        final database of the flow
+1.1, built as ECO 1                           14956b1        flow variant eco1 on the database of 1.0
+1.1 with the read, bank and reset repairs     this RTL       final database of the flow
+============================================  =============  ==============================================
