@@ -83,6 +83,7 @@ module ddr3_phy_model (
   int shared_cycle_bursts = 0;
   int recovery_margin = 1000;
   int refresh_margin = 1000;
+  int rrd_margin = 1000;
   int init_complete_delay = 12;
   bit ctrlupd_enabled = 0;
   int ctrlupd_ack_delay = 3;
@@ -458,7 +459,9 @@ module ddr3_phy_model (
     if (!bank_open[bank] && bank_write[bank] >= 0 && t - bank_ready[bank] < recovery_margin)
       recovery_margin = int'(t - bank_ready[bank]);
     if (t < act_history[0] + value(P_TRRD))
-      fail($sformatf("tRRD: ACT to bank %0d %0d tCK after the previous ACT", bank, t - act_history[0]));
+      fail($sformatf("tRRD: ACT to bank %0d %0d tCK after the previous ACT, %0d needed", bank, t - act_history[0], value(P_TRRD)));
+    if (t - act_history[0] - value(P_TRRD) < rrd_margin)
+      rrd_margin = int'(t - act_history[0] - value(P_TRRD));
     if (t < act_history[3] + value(P_TFAW))
       fail($sformatf("tFAW: fifth ACT %0d tCK after the first", t - act_history[3]));
     if (t < last_refresh + value(P_TRFC))

@@ -1098,6 +1098,7 @@ module keady_dmc_tb;
     end
     wait_drained(4000);
     changing_read_latency();
+    reads_under_long_rrd();
   endtask
 
   // read latency from one burst to the next
@@ -1143,6 +1144,42 @@ module keady_dmc_tb;
     phy.fixed_read_latency(phy.read_latency);
     random_traffic(400, 50, 30, 4);
     wait_drained(20000);
+  endtask
+
+  // TRRD 7 above a WINDOW of 4, with TRCD 3, so that tRRD alone spaces two reads that the tWTR of a write
+  // releases together. A PHY update holds the windows while the heads fill. One to three writes of classes 0 and 1
+  // then run 7 tCK apart, and the reads of classes 2 and 3 follow them, the first starting in phase 3, 2 or 1.
+  task automatic reads_under_long_rrd();
+    logic [25:0] base;
+    base = {16'd340, 7'd0, 3'd0};
+    phy.begin_change();
+    register_write(TIMING0, {TIMING0_RESET[31:12], 4'd3, TIMING0_RESET[7:0]});
+    register_write(TIMING1, {11'd0, 5'd4, 2'd0, 6'd20, 4'd7, 4'd4});
+    wait_config();
+    phy.end_change();
+    phy.rrd_margin = 1000;
+
+    for (int round = 0; round < 9; round++) begin
+      fork
+        phy.request_update(100);
+        begin
+          @(posedge ctl_clk);
+          while (!dfi_phyupd_ack)
+            @(posedge ctl_clk);
+          for (int k = 0; k <= round % 3; k++)
+            write_line_of(base + 26'(8 * round + k), k % 2, random_line(), 32'hffff_ffff);
+          read_line_of(base + 26'(8 * round + 5), 2);
+          read_line_of(base + 26'(8 * round + 6), 3);
+        end
+      join
+      wait_drained(4000);
+    end
+
+    random_traffic(300, 40, 10, 4);
+    wait_drained(20000);
+    $display("ACT to ACT: %0d tCK more than TRRD at the closest", phy.rrd_margin);
+    if (phy.rrd_margin != 0)
+      fail($sformatf("no two ACTs came exactly TRRD apart with TRRD above WINDOW (closest %0d tCK more)", phy.rrd_margin));
   endtask
 
   // TWR without an MR0 code: every ACT that follows a write to bank 0 waits for the write recovery that MR0 holds
@@ -2404,8 +2441,90 @@ module keady_dmc_tb;
     settle_after_reset(0, 1);
     stop_traffic();
     wait_drained(20000);
+    resets_while_writing();
     short_refresh_across_ctl_reset();
     clears_after_resets(1, 0);
+  endtask
+
+  function automatic bit write_command_driven();
+    for (int p = 0; p < 4; p++)
+      if (!dfi_cs_n[p] && dfi_ras_n[p] && !dfi_cas_n[p] && !dfi_we_n[p])
+        return 1;
+    return 0;
+  endfunction
+
+  // A PHY update keeps the heads from being served. With one write of class 1 staged, class 0 must still stage its
+  // three heads, so the port takes 21 writes of class 0 before fab_req_ready stays 0, and every staging buffer is used.
+  task automatic writes_taken_while_held(logic [25:0] base, string what);
+    fork
+      phy.request_update(800);
+      begin
+        int serial;
+        int last;
+        int idle;
+        @(posedge ctl_clk);
+        while (!dfi_phyupd_ack)
+          @(posedge ctl_clk);
+        write_line_of(base + 26'd31, 1, random_line(), 32'hffff_ffff);
+        repeat (60) @(posedge fab_clk);
+        serial = accepted_serial;
+        fork
+          for (int k = 0; k < 24; k++)
+            write_line_of(base + 26'(k), 0, random_line(), 32'hffff_ffff);
+          begin
+            last = serial;
+            idle = 0;
+            while (idle < 100) begin
+              @(posedge fab_clk);
+              idle = accepted_serial == last ? idle + 1 : 0;
+              last = accepted_serial;
+            end
+            if (accepted_serial - serial != 21)
+              fail($sformatf("%s: the port took %0d writes of class 0 while its heads were not served, expected 21",
+                             what, accepted_serial - serial));
+          end
+        join
+      end
+    join
+    wait_drained(8000);
+  endtask
+
+  // Four writes, one of each class, are staged while a PHY update holds the windows, and run in class order after
+  // it. The reset falls in the ctl_clk cycle after the fourth WR command, before the last data of that write is
+  // driven, so all four staging buffers have been in use and the last is still sending.
+  task automatic resets_while_writing();
+    logic [25:0] base;
+    base = {16'd360, 7'd0, 3'd0};
+    writes_taken_while_held(base, "after the resets in mid-traffic");
+    for (int round = 0; round < 6; round++) begin
+      int commands;
+      longint limit;
+      fork
+        phy.request_update(150);
+        begin
+          @(posedge ctl_clk);
+          while (!dfi_phyupd_ack)
+            @(posedge ctl_clk);
+          for (int c = 0; c < 4; c++)
+            write_line_of(base + 26'(1024 + 8 * round + c), c, random_line(), 32'hffff_ffff);
+        end
+      join
+      commands = 0;
+      limit = ctl_cycle + 2000;
+      while (commands < 4 && ctl_cycle < limit) begin
+        @(posedge ctl_clk);
+        if (write_command_driven())
+          commands++;
+      end
+      if (commands < 4) begin
+        fail($sformatf("%0d of 4 WR commands after the PHY update in round %0d", commands, round));
+        break;
+      end
+      #((round % 2 == 0 ? 1.3 : 4.3) * 1ns);
+      reset_domains(1, 0, 0, 100);
+      settle_after_reset(0, 1);
+      writes_taken_while_held(base + 26'(64 * (round + 1)), $sformatf("after ctl reset %0d during a write", round));
+    end
   endtask
 
   // a ctl reset alone must not bring back the default TREFI: the DRAM model counts a REF due every
