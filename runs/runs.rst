@@ -35,8 +35,10 @@ signoff-7  050c8ba  sign-off   +0.336 ns    0            --           +0.036 ns 
 signoff-8  98d2250  sign-off   +0.336 ns    0            --           +0.039 ns  0         0    1,221,416 um2 cells
 rel-1.1    b49c101  sign-off   +0.307 ns    0            --           +0.038 ns  0         0    1,221,657 um2 cells
 eco1-1     c6cfe49  sign-off   +0.307 ns    0            --           +0.038 ns  --        0    1,221,724 um2 cells
+rel-1.1-2  14956b1  sign-off   +0.307 ns    0            --           +0.038 ns  0         0    1,221,657 um2 cells
 =========  =======  =========  ===========  ===========  ===========  =========  ========  ===  ==================
 
+rel-1.1-2 is ``make signoff`` of 14956b1 from an empty folder, both designs, with the same figures as rel-1.1 and eco1-1 (runs/release-1.1-2); its row gives the frozen design.
 rel-1.1 is the frozen design in release-1.1, built from an empty folder in a clean clone of b49c101 at 6 threads, and eco1-1 is ECO 1 built on its final database in the same folder (runs/release-1.1, runs/eco1-1); parasitics-2 compares the project's extraction with sign-off's on rel-1.1's database and has no row.
 
 synth-2 compares the synthesized area of three syntheses of the same RTL (its record gives the figures). signoff-7 ran at 6 threads in a clean clone of 050c8ba, the first build on Yosys's own carry map; it passed sign-off, and ``make signoff`` failed on the ctl_clk skew in the clock report. signoff-8 ran at 6 threads in a clean clone of 98d2250 with signoff-7's flow folder, so only the ECO, the final stage and the checks ran again; every step of ``make signoff`` passed.

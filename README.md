@@ -4,28 +4,26 @@ Keady-DMC is the predictable DDR3 memory controller of a four-core avionics SoC.
 It serves one rank of DDR3-1066 x8 devices with 32 data bits and 8 check bits through a DFI 1:4 PHY, takes requests in four criticality classes from a valid/ready fabric port on fab_clk, crosses them to ctl_clk through eight two-port SRAMs, and issues close-page commands in fixed-length windows with refresh credit, ECC scrub and read-modify-write of partial writes.
 Registers are on AHB-Lite, and a 148-bit bus in each direction passes through on io_clk.
 The block is one flat level, `keady_dmc`, in IHP SG13G2, built with OpenROAD-flow-scripts and the project's own Tcl hooks.
-Revision 1.1 clears the two error counts of ERR_COUNT by field and reads ID 0x4B44_0101. It is built as ECO 1 (`eco/`), a script on the routed database of the frozen design, whose RTL, testbench, constraints and flow are unchanged.
+The RTL is revision 1.1: ERR_COUNT is cleared by field and ID reads 0x4B44_0101.
 
-![routed layout of ECO 1](runs/release-1.1.png)
+![routed layout](runs/signoff-9.png)
 
-The specification is in `doc/plan.rst` (structure, sizes and margins, and the section Revision 1.1 on ECO 1), `doc/interface.rst` (ports, registers and behaviour) and `doc/design_review.rst` (review cases and what covers them). The chip team's reference is `doc/integration.rst`.
+The specification is in `doc/plan.rst` (structure, sizes and margins), `doc/interface.rst` (ports, registers and behaviour) and `doc/design_review.rst` (review cases and what covers them). The chip team's reference is `doc/integration.rst`.
 
 ## Status
 
-Figures come from release-1.1 (runs/release-1.1), a build from an empty folder in a clean clone at 6 threads. The frozen design's stages ran from empty at b49c101, whose files for them equal those of the current commit; the clone was then brought to the commits of ECO 1, and make found every stage of the frozen design unchanged. ECO 1 was built at c6cfe49. Sign-off, the ECO and the project's checks were started as separate commands there, not as one `make signoff`.
+The design is the current RTL, laid out in signoff-9 (runs/signoff-9): a clean clone with an empty build folder at the default 6 threads and the locked limits beside it.
+Its stages up to placement ran at 1861faf, the tree stage and every later stage at 697f3bf, and `make signoff` at d50f729, which changes no input of the flow.
+Sign-off of signoff-9 had not ended when this README was written, so the current design is not signed off, and the figures of its column below are the flow's own unless marked.
 
-| design | configuration | sign-off | project's checks |
-|---|---|---|---|
-| frozen design (revision 1.0 RTL) | `signoff/keady_dmc.toml` | SIGNOFF PASS, 29 passed (lock included) | all passed: scan shift, four-state reset, clock-tree, hold-buffer, select-loop and final floorplan checks |
-| ECO 1 (revision 1.1) | `signoff/keady_dmc_eco1.toml` | SIGNOFF PASS, 31 passed (lock, frozen and faults included) | all passed: the same checks on ECO 1's final database, and the four-state reset check on the patched RTL |
+Release 1.1 was made at 14956b1 in release-1.1-2 (runs/release-1.1-2): one `make signoff` from an empty build folder gave SIGNOFF PASS for the frozen design of revision 1.0 (29 passed) and for ECO 1 (31 passed), with every project check passing on both, and `signoff run --release` then gave SIGNOFF PASS on both (30 and 32 passed).
+Release 1.1 is ECO 1 on the routed database of revision 1.0; it does not have the repairs of the read path, the bank timer and the fab reset that the current RTL has.
 
-Release 1.1 is not made yet. It needs one `make signoff` from an empty build folder at its commit, with SIGNOFF PASS for both configurations and every project check on both, and then `signoff run --release` on both. release-1.1 ran the same steps on one build folder, but in pieces and across several commits. `signoff run --release` gave SIGNOFF PASS (30 passed) on the frozen design; on ECO 1 it passed 31 checks and failed only its record check, because it started before the other ECO 1 run had written ECO 1's rows into `runs/signoff.csv`, and it was not run again. Until then revision 1.1 is not signed off as a release.
-
-Release 1.0 is commit afef839. `make signoff` gave SIGNOFF PASS on it in signoff-5 and signoff-6, with the release bars as well, but the project's final floorplan check failed on it (starting utilization 52.54% against 52%), so by the project's own rule release 1.0 was not signed off. Commit 98d2250 was the first on which SIGNOFF PASS and every project check passed in one run (signoff-8), and release-1.1 passed them again on a build from an empty folder, as separate commands.
+Release 1.0 is commit afef839. Its project floorplan check failed, so it was not signed off; 98d2250 was the first commit on which SIGNOFF PASS and every project check passed in one run.
 
 ## Targets and results
 
-Figures come from release-1.1: the frozen design's column from its build at b49c101, and ECO 1's from its build at c6cfe49 on that database (runs/release-1.1, runs/eco1-1). Bench, coverage and mutant figures are sign-off's own, on the frozen RTL and on the patched copy. Timing is flat, since the design has one level.
+The table below gives release 1.1 until signoff-9's sign-off ends. Figures come from release-1.1 and release-1.1-2, which gave the same figures: the frozen design's column from its build at b49c101, and ECO 1's from its build at c6cfe49 on that database (runs/release-1.1, runs/eco1-1). Bench, coverage and mutant figures are sign-off's own, on the frozen RTL and on the patched copy. Timing is flat, since the design has one level.
 
 | target | specification | frozen design | ECO 1 |
 |---|---|---|---|
@@ -36,7 +34,7 @@ Figures come from release-1.1: the frozen design's column from its build at b49c
 | coverage | 90% of lines and branches | 99.76% and 98.364% | 99.76% and 98.732% |
 | mutants | 85% of all, 70% in control logic | 26 of 30, 19 of 20 in control logic | 26 of 30, 20 of 20 in control logic |
 | faults planted in the new logic | each fails a check | none listed | 3 of 3 fail the bench |
-| cells at synthesis | planned at the first synthesis count | 46,706 without buffers, delay cells and ties (99,377 with them), 8,368 flops | 46,956 without buffers, delay cells and ties (99,879 with them), 8,368 flops (the patched copy, synthesized on its own; the layout adds 7 cells to the frozen netlist) |
+| cells at synthesis | about 30,000 | 46,706 without buffers, delay cells and ties (99,377 with them), a miss of 56%, because the design is register-heavy, with 8,368 flops that take 55% of the cell area, more than half of them holding whole lines in the queue heads, the read path and the merge buffer (runs/synth-1) | 46,956 without buffers, delay cells and ties (99,879 with them), a miss of 57%, with the same 8,368 flops (the patched copy, synthesized on its own; the layout adds 7 cells to the frozen netlist) |
 | starting utilization and outline | 52%, about 2.5:1, long side south, frozen outline | 52.25% (cells 747,297 um2, macros 770,133 um2), die 2715.84 x 1099.98 um (2.987 mm2) | 52.25% at the frozen outline |
 | setup, slow, typical and fast, both modes | met | +0.307 ns at slow in func (u_merge_buffer.entry_state[0] to u_scheduler.bank_met[48]), +1.933 at typical, +2.606 at fast; shift +15.988 ns | +0.307 ns at slow in func, +1.933 at typical, +2.606 at fast; shift +15.981 ns |
 | hold, slow, typical and fast, both modes | met | +0.038 ns at fast in func (DFI output dfi_wrdata[43]; +0.043 ns at an SRAM input), +0.145 at slow, +0.111 at typical; shift +0.051 ns at fast | +0.038 ns at fast in func, +0.145 at slow, +0.111 at typical; shift +0.051 ns at fast |
@@ -59,24 +57,29 @@ Figures come from release-1.1: the frozen design's column from its build at b49c
 
 Closed:
 
-- The specification, the interface document with revision 1.1, the review table with rows R1 to R19 and E1 to E5, and the integration notes, whose figures now come from ECO 1's database.
+- The specification, the interface document and the integration notes; the interface gives the repaired behaviour of the read path, the bank timer and the fab reset, the lowest value of each timing field, the flow-control figures, and the other statements that were false or missing.
 - Two Murphi models of request ordering across classes, the merge buffer and scrub (`make model`, outside CI), each shown to fail on planted faults (`make model-faults`).
-- The whole RTL at full size, one module per file, with the eight SRAMs, clock gates, clock muxes and synchronizers behind wrappers.
-- A testbench written from the interface document, with a DDR3 device and PHY model that checks every timing rule, the refresh rules and rate, and a reference model of everything the ports see. It passes from random starts and measures the return latency from the ports exactly. Its patch for revision 1.1 adds byte, halfword and word clears of ERR_COUNT against the snapshot edge, saturated counts, clears after each reset and the new ID to the existing runs, and each of three faults planted in the new logic fails it.
-- The flow to GDS from a clean checkout, with the estimates' wire RC fitted to the routed extraction (runs/parasitics-1), repair over every failing endpoint, clock trees from a delay budget, SRAM clock gates beside their macros, the io bus on one strong driver a net (runs/io-1), rebuffer chains taken out after placement repair (runs/synth-2), and the released ECO stage on the routed database (runs/eco-2, runs/signoff-8).
-- ECO 1 (runs/eco1-1): a stage on the frozen design's final database that finds the clear decode, its tree, the lane registers and the read of ID by case analysis, adds 7 cells in fill runs next to their loads, moves no cell, and routes only its own nets and one neighbour that a first route could not pass, with every other net held as special wiring in a scratch session. It ends without routing or antenna violations, with setup and hold at every corner and mode within 7 ps of the frozen design's (runs/eco1-1), and sign-off's frozen check with Metal1 to Metal5 held passes.
-- The project's clock-tree, hold-buffer and select-loop reports read sign-off's parasitics at each corner, and equal sign-off pin by pin (runs/parasitics-2); the select-loop report now reads +0.307 ns, as sign-off does.
-- `make signoff` builds both designs from a clean checkout and runs sign-off on both configurations side by side, with the project's checks on both final databases. Each of the project's checks was seen to fail on a bad input (`make scan-sim-bad`, `xcheck-bad`, `clock-report-bad`, `hold-report-bad`, `loop-report-bad`, the floorplan check on a chain that ended on a synchronizer, and the bad task of `make select-equivalence`).
-- `make handoff`, which builds and reads back every view for the chip from ECO 1's final database (`make handoff-bad` fails on a damaged copy).
-- CI (`bash .ci/run`): sign-off's lock, design, bench, coverage and mutants checks on both designs, with the patched copy and its synthesis, beside the flow through placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; sign-off's early checks on the placed database; sign-off's structure, size and crossings checks on the placed netlist; the floorplan check; and the placed slack of each clock and of the select loop against 5% of the period. CI passed at 01c8322 with 7 checks passed and none listed, in 35.6 min with both sign-off runs of release-1.1 on the machine; CI alone was not timed, so its aim of 20 minutes is not shown to be met.
+- The whole RTL at full size, one module per file, with the eight SRAMs, clock gates, clock muxes and synchronizers behind wrappers, and revision 1.1's register rule.
+- Read data with a PHY read latency from 4 to 16 phases, different for each read: the read path keeps a burst that starts in the cycle that ends the previous one, and the scheduler credits the two decoded-line slots from the latest arrival against the earliest. The streams run checks 40 reads at latencies alternating 16 and 10 phases and random latencies from 4 to 16.
+- The bank timer and the command and data timing use the CL, CWL and write recovery written into MR0 and MR2 at initialization, with TWR rounded up to its code (regs and refresh runs at TWR 9 and 11; later CL and CWL writes in resets_fab).
+- A fab reset alone keeps CTRL, TIMING0 to TIMING2, INIT and SCRUB, and the copy sent after it carries them (resets_fab, at CL 8 with TREFI 2080 and TRFC 160).
+- The configuration shadow is loaded by a flop of its own that a fab reset holds at 0, and the ctl side applies no copy while it sees the fab reset: `make config-shadow-proof` proves that no fab_clk edge with fab_rst_n low loads the shadow, and fails on the decoded enable. The status snapshot has the same load enable and a three-flop acknowledge.
+- Each repair reverted, and each case of the ERR_COUNT rule, is a `[[fault]]` of `signoff/keady_dmc.toml` that must fail the bench; each was seen to fail it, and every run passes on the repaired RTL in 6.9 s. The unrepaired RTL fails streams, regs, refresh and resets_fab.
+- The func SDC's comment on the reset bounds says that they reach only the two synchronizer flops of each reset.
+- The flow takes rebuffer chains out after every repair with the trees built and at global route, and balances early sinks to at most 0.4 ns after each clock's mean (runs/signoff-9).
+- Release 1.1 (runs/release-1.1-2).
+- CI (`bash .ci/run`): sign-off's lock, design, bench, coverage and mutants checks beside the flow through placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; sign-off's early checks on the placed database; sign-off's structure, size and crossings checks on the placed netlist; the floorplan check; and the placed slack of each clock and of the select loop against 5% of the period. CI was not run in this state before landing.
 
 Open:
 
-- Release 1.1 itself: one `make signoff` from an empty build folder at its commit, and `signoff run --release` on both configurations (see Status).
-- The SRAM clock pins land up to 0.290 ns after the register mean of ctl_clk, against the plan's 0.1 ns (R19, `signoff/pending`). Skew and hold with these pins included are met.
-- Clock nets are routed on the default rule (`signoff/pending`): with a double-width rule the router still took it off 12 nets, in the crowded fab strip.
-- Mutant survivors: an inverted SRAM write clock, which no zero-delay simulation can see; unreset synchronizer and buffer-state flops, whose effects no rule of the specification fixes; refresh due before initialization, which is equivalent; and in the frozen design's draw one read-slot counter bit.
-- Weaknesses: hold at fast has 0.038 ns of margin on a DFI output and 0.043 ns on an SRAM input; ECO 1's held-net route had to release one neighbour (`_025335_`), whose pin access beside a moved load the router could not pass, and why it sees a conflict there was not found (runs/eco1-1); ECO 1's `[frozen]` except names the nets of this build, four of them made by placement repair, so a build whose repair names its nets differently fails the frozen check until the list is renewed; the released ECO stage still sizes its margins on its own scaled extraction, which reads the trees later than sign-off (runs/parasitics-2); the released ECO stage moves late clock leaves to taps up to 350 um away, and one such input reached 0.250 ns of slew at slow; detailed routing is not repeatable to the via between builds, and two builds of the frozen design differed by 29 ps of setup and 3 moved clock leaves (signoff-8 and release-1.1); the loop scripts count every path into a scheduler register as the loop.
+- Sign-off of the current design (signoff-9).
+- The size target of about 30,000 cells is missed by 56% (see Targets and results).
+- The SRAM clock pins land up to 0.290 ns after the register mean of ctl_clk in release 1.1, against the plan's 0.1 ns (R19, `signoff/pending`).
+- Clock nets are routed on the default rule (`signoff/pending`).
+- Mutant survivors of the current draw: an inverted SRAM write clock, which no zero-delay simulation can see; the configuration request synchronizer without reset, which a reset of the minimum length flushes; init_done stuck at 1 in refresh_due, which is equivalent since the refresh credit stays 0 before initialization; and config_start inverted in the CONFIG_BUSY term, which the other terms of CONFIG_BUSY cover except when a ctl reset meets a write in one cycle.
+- The scheduler's comment on the return ring says three lines stay spare, but at most 62 reads are started ahead of the read data channel, so two are. Mending the comment changes the RTL's content and so the layout, and it waits for the next RTL change.
+- The rebuffer-chain procedure stands twice, in `flow/place_repair.tcl` and `flow/rebuffer_chains.tcl`: moving placement onto the shared file would change the placement stage's inputs and so the layout of signoff-9.
+- Weaknesses: hold at fast has about 0.04 ns of margin on a DFI output and an SRAM input; the ECO stage has no rebuffer-chain removal; late tree leaves beyond a clock's reference are left to the ECO stage; detailed routing is not repeatable to the via between builds at different commits; the loop scripts count every path into a scheduler register as the loop.
 
 ## Use
 
@@ -93,20 +96,19 @@ The tools are those of the machine image: `signoff`, OpenROAD and ORFS (`$FLOW_H
 | `make place-report`, `make place-image` | placed timing per clock and mode, and the placement picture (needs xvfb) |
 | `make check-floorplan` | floorplan, macro, pin, layer and scan-chain targets on the placed database |
 | `make check-place-timing` | placed setup slack of each clock and of the command-select loop against 5% of the period |
-| `make cts`, `make route`, `make eco`, `make final` | clock trees with repair, global and detailed routing with repair and fill, the ECO on the routed database (runs/eco-2, runs/signoff-8), and the final database and GDS |
-| `make eco1` | ECO 1 on the frozen design's final database: its cells, the held-net route, its final database and GDS (flow variant eco1), and `make eco1-timing` of both designs |
-| `make eco1-function` | the patched copy of ECO 1 under `build/eco1`, its synthesis, and sign-off's lock, design, bench, coverage and mutants checks on it |
-| `make eco1-image` | the routed picture of ECO 1's area (needs xvfb) |
-| `make signoff` | both designs from a clean build to GDS, sign-off on both configurations side by side (recorded in `runs/signoff.csv`) and the project's checks below on both; several hours |
+| `make cts`, `make route`, `make eco`, `make final` | clock trees with repair, global and detailed routing with repair and fill, the ECO stage on the routed database (port buffers, late clock leaves, shift balance, SRAM clock taps and repair), and the final database and GDS |
+| `make signoff` | the design from a clean build to GDS, sign-off (recorded in `runs/signoff.csv`) and the project's checks below; several hours |
 | `make scan-sim`, `make scan-sim-bad` | shift simulation of the final netlist through all 16 chains, and the same on a netlist broken on purpose |
 | `make xcheck`, `make xcheck-bad` | four-state Icarus simulation: no control output unknown after reset, and the same with ctl_rst_n never asserted |
-| `make clock-report`, `make clock-report-bad` | insertion and skew per domain, corner and mode on extracted parasitics, and the same with one register's clock delayed |
+| `make clock-report`, `make clock-report-bad` | insertion and skew per domain, corner and mode on sign-off's parasitics, and the same with one register's clock delayed |
 | `make hold-report`, `make hold-report-bad` | hold-buffer area by clock pair and mode, and the same with delay cells added to 10% |
 | `make loop-report`, `make loop-report-bad` | setup slack of the command-select loop on the routed database at the slow corner in both modes, with the hold cells on its paths, and the same with delay cells added to the loop |
-| `make handoff`, `make handoff-bad` | the views for the chip in `build/handoff` from ECO 1's final database (GDS, LEF, Liberty per corner and mode, netlists, SPEF, SDC), each read back, and the read-back of a damaged copy |
+| `make config-shadow-proof` | k-induction proof that no fab_clk edge with fab_rst_n low loads the configuration shadow, and its bad case with the load enable decoded from the copy state |
 | `make check-floorplan-final` | the floorplan check on the final database |
-| `make select-equivalence` | the k-induction proof that the flag-based select loop equals the scheduler of b39f5e0, and its bad case |
+| `make handoff`, `make handoff-bad` | the views for the chip in `build/handoff` from the final database (GDS, LEF, Liberty per corner and mode, netlists, SPEF, SDC), each read back, and the read-back of a damaged copy |
+| `make select-equivalence` | the k-induction proof that the flag-based select loop equals the scheduler of b39f5e0 with the same slot and mode-register repairs, and its bad case |
 | `make layout-image` | the routed layout picture (needs xvfb) |
 | `make model`, `make model-faults` | the Murphi ordering models (needs the Debian package rumur) |
 
-`build/` holds every result, and each flow stage, ECO 1 included, runs again only when the content of its inputs changes. The figures above are from release-1.1; the commit of each is given in the table, and the current commit runs the same flow and ECO.
+`build/` holds every result, and each flow stage runs again only when the content of its inputs changes.
+ECO 1 (`eco/`, `signoff/keady_dmc_eco1.toml`, `tests/cases/eco1_*.patch`) built revision 1.1's register change on the routed database of revision 1.0. The current RTL contains that change, so ECO 1 is outside the build and CI; it runs at commit 14956b1 with `make signoff` there.
