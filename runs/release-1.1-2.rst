@@ -1,5 +1,5 @@
 release-1.1-2: release 1.1 made in one make signoff
-=================================================
+===================================================
 
 release-1.1-2 is ``make signoff`` at commit 14956b1, the commit that recorded release-1.1, in a clean clone with an empty build folder at the default 6 threads and the locked limits beside it, followed by ``signoff run --release`` on both configurations.
 At 14956b1 the RTL is that of revision 1.0, and revision 1.1 is ECO 1 on its routed database (runs/eco1-1).

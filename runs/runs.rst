@@ -36,8 +36,10 @@ signoff-8  98d2250  sign-off   +0.336 ns    0            --           +0.039 ns 
 rel-1.1    b49c101  sign-off   +0.307 ns    0            --           +0.038 ns  0         0    1,221,657 um2 cells
 eco1-1     c6cfe49  sign-off   +0.307 ns    0            --           +0.038 ns  --        0    1,221,724 um2 cells
 rel-1.1-2  14956b1  sign-off   +0.307 ns    0            --           +0.038 ns  0         0    1,221,657 um2 cells
+signoff-9  d50f729  sign-off   +0.239 ns    0            --           +0.028 ns  0         0    1,223,925 um2 cells
 =========  =======  =========  ===========  ===========  ===========  =========  ========  ===  ==================
 
+signoff-9 is the repaired RTL from an empty folder: placement at 1861faf, the tree stage and later stages at 697f3bf, sign-off at d50f729 (runs/signoff-9).
 rel-1.1-2 is ``make signoff`` of 14956b1 from an empty folder, both designs, with the same figures as rel-1.1 and eco1-1 (runs/release-1.1-2); its row gives the frozen design.
 rel-1.1 is the frozen design in release-1.1, built from an empty folder in a clean clone of b49c101 at 6 threads, and eco1-1 is ECO 1 built on its final database in the same folder (runs/release-1.1, runs/eco1-1); parasitics-2 compares the project's extraction with sign-off's on rel-1.1's database and has no row.
 

@@ -8,56 +8,55 @@ The RTL is revision 1.1: ERR_COUNT is cleared by field and ID reads 0x4B44_0101.
 
 ![routed layout](runs/signoff-9.png)
 
-The specification is in `doc/plan.rst` (structure, sizes and margins), `doc/interface.rst` (ports, registers and behaviour) and `doc/design_review.rst` (review cases and what covers them). The chip team's reference is `doc/integration.rst`.
+The specification is in `doc/plan.rst` (structure, sizes and margins), `doc/interface.rst` (ports, registers and behaviour) and `doc/design_review.rst` (review cases and what covers them). The chip team's reference is `doc/integration.rst`, whose figures come from release-1.1 (see Open).
 
 ## Status
 
-The design is the current RTL, laid out in signoff-9 (runs/signoff-9): a clean clone with an empty build folder at the default 6 threads and the locked limits beside it.
-Its stages up to placement ran at 1861faf, the tree stage and every later stage at 697f3bf, and `make signoff` at d50f729, which changes no input of the flow.
-Sign-off of signoff-9 had not ended when this README was written, so the current design is not signed off, and the figures of its column below are the flow's own unless marked.
+The design is signed off at the current commit's RTL and flow: in signoff-9 (runs/signoff-9) `make signoff` gave SIGNOFF PASS (30 checks passed, the lock and the planted faults included), and every project check passed in the same run.
+signoff-9 is a clean clone with an empty build folder at the default 6 threads, with the locked limits beside it. Its synthesis, floorplan and placement ran at 1861faf, its tree stage and every later stage at 697f3bf, and `make signoff` at d50f729; the commits after 697f3bf change no input of the flow, which make confirmed by content, and the commits after d50f729 change only records and documents.
+`signoff run --release` has not been run on signoff-9.
 
 Release 1.1 was made at 14956b1 in release-1.1-2 (runs/release-1.1-2): one `make signoff` from an empty build folder gave SIGNOFF PASS for the frozen design of revision 1.0 (29 passed) and for ECO 1 (31 passed), with every project check passing on both, and `signoff run --release` then gave SIGNOFF PASS on both (30 and 32 passed).
-Release 1.1 is ECO 1 on the routed database of revision 1.0; it does not have the repairs of the read path, the bank timer and the fab reset that the current RTL has.
-
-Release 1.0 is commit afef839. Its project floorplan check failed, so it was not signed off; 98d2250 was the first commit on which SIGNOFF PASS and every project check passed in one run.
+Release 1.1 is ECO 1 on the routed database of revision 1.0, without the repairs of the read path, the bank timer and the fab reset that the current RTL has.
+Release 1.0 is commit afef839; its project floorplan check failed, so it was not signed off.
 
 ## Targets and results
 
-The table below gives release 1.1 until signoff-9's sign-off ends. Figures come from release-1.1 and release-1.1-2, which gave the same figures: the frozen design's column from its build at b49c101, and ECO 1's from its build at c6cfe49 on that database (runs/release-1.1, runs/eco1-1). Bench, coverage and mutant figures are sign-off's own, on the frozen RTL and on the patched copy. Timing is flat, since the design has one level.
+Figures come from signoff-9: sign-off's own, and the project's checks where the row names them. Timing is flat, since the design has one level.
 
-| target | specification | frozen design | ECO 1 |
-|---|---|---|---|
-| throughput, even mix over four classes and eight banks | at most 3.0 ctl_clk cycles per line | 2.937 | 2.937 |
-| queue head to first DFI command, no contention | at most 5 cycles | 5 | 5 |
-| DFI read data to first return-SRAM word, no contention | at most 5 cycles | 4 | 4 |
-| bench runs, on RTL and on both netlists from random starts | all pass | 18 of 18 items on RTL; gatesim 24 of 24 | 18 of 18 items on RTL; gatesim 24 of 24 |
-| coverage | 90% of lines and branches | 99.76% and 98.364% | 99.76% and 98.732% |
-| mutants | 85% of all, 70% in control logic | 26 of 30, 19 of 20 in control logic | 26 of 30, 20 of 20 in control logic |
-| faults planted in the new logic | each fails a check | none listed | 3 of 3 fail the bench |
-| cells at synthesis | about 30,000 | 46,706 without buffers, delay cells and ties (99,377 with them), a miss of 56%, because the design is register-heavy, with 8,368 flops that take 55% of the cell area, more than half of them holding whole lines in the queue heads, the read path and the merge buffer (runs/synth-1) | 46,956 without buffers, delay cells and ties (99,879 with them), a miss of 57%, with the same 8,368 flops (the patched copy, synthesized on its own; the layout adds 7 cells to the frozen netlist) |
-| starting utilization and outline | 52%, about 2.5:1, long side south, frozen outline | 52.25% (cells 747,297 um2, macros 770,133 um2), die 2715.84 x 1099.98 um (2.987 mm2) | 52.25% at the frozen outline |
-| setup, slow, typical and fast, both modes | met | +0.307 ns at slow in func (u_merge_buffer.entry_state[0] to u_scheduler.bank_met[48]), +1.933 at typical, +2.606 at fast; shift +15.988 ns | +0.307 ns at slow in func, +1.933 at typical, +2.606 at fast; shift +15.981 ns |
-| hold, slow, typical and fast, both modes | met | +0.038 ns at fast in func (DFI output dfi_wrdata[43]; +0.043 ns at an SRAM input), +0.145 at slow, +0.111 at typical; shift +0.051 ns at fast | +0.038 ns at fast in func, +0.145 at slow, +0.111 at typical; shift +0.051 ns at fast |
-| command-select loop in one ctl_clk cycle | met | +0.307 ns at slow (`make loop-report`, on sign-off's parasitics), no hold cell on it | +0.307 ns at slow |
-| clock insertion and skew per domain, SRAM pins included | 2.7 ns and 0.6 ns | slow, func: ctl_clk 2.325 / 0.495, fab_clk 2.503 / 0.439, io_clk 2.089 / 0.098 ns; shift: scan_clk 2.425 / 0.541 ns (1.598 / 0.376 at typical) | slow, func: ctl_clk 2.325 / 0.495, fab_clk 2.503 / 0.439, io_clk 2.089 / 0.098 ns; shift: scan_clk 2.425 / 0.541 ns (1.598 / 0.376 at typical) |
-| clock-pin slew at typical | at most 150 ps | 81.7 ps at worst (sign-off's clocks check) | 81.7 ps at worst |
-| SRAM clock pins at the register mean | within 0.1 ns (plan, R19) | -0.008 to +0.290 ns from the ctl_clk mean, -0.045 to +0.051 ns from the fab_clk mean, at slow | -0.008 to +0.290 ns from the ctl_clk mean, -0.046 to +0.051 ns from the fab_clk mean, at slow |
-| slew, capacitance, fanout, port buffers | within limits | none over (worst SRAM input 0.508 ns against 0.595 at slow); every switching port buffered | none over (worst u_return_ram0.u_macro/A_DIN[8] 0.508 ns against 0.595 at slow); every switching port buffered |
-| hold buffers | under 8% of standard-cell area | 1.04% (778 cells) | 1.04% (778 cells) |
-| static IR drop | under 3% per rail | VDD 0.226%, VSS 0.229%, fed over every TopMetal1 pin shape | VDD 0.226%, VSS 0.229% |
-| routing, DRC, LVS | clean | no overflow after repair, no router violation, no open or short; drc (862 rules) and lvs pass (the SRAMs as black boxes, density not checked by sign-off) | no router violation, no open or short; drc (862 rules) and lvs pass |
-| antennas | none | none | none |
-| scan | 16 chains flushed on the final netlist | 16 of 16, 8,368 flops | 16 of 16, 8,368 flops |
-| no control output unknown after reset | none | none (`make xcheck`) | none (`make eco1-xcheck`, on the patched RTL) |
-| ECO figures | goals of *Keady-DMC specification*, section Revision 1.1: at most 7 cells added, none moved, at most 20 nets rerouted | -- | 7 cells added, 0 moved, 0 removed, 20 nets rerouted (one of them a released neighbour); sign-off's frozen check passes with Metal1 to Metal5 held |
-| equivalence | final netlist equal to the RTL's synthesis | equiv and rtl pass | equiv passes against the patched copy's own synthesis, and rtl against the patched RTL |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | -- | all read back (`make handoff` from ECO 1's final database, views written in 681 s): GDS of 2715.84 x 1099.98 um with the eight SRAM layouts, LEF with 1,720 signal pins (Metal2 1,126, Metal3 594) and TopMetal1 supply pins (VDD 105, VSS 108), six Liberty models, each written in a session of its own (func 2,424 arcs, shift 2,468; mean clock to output at slow, typical and fast 2.999, 1.932 and 1.327 ns in func), netlists with and without supplies (74,066 instances), SPEF at three corners (74,691 nets annotated), SDC of both modes |
+| target | specification | result |
+|---|---|---|
+| throughput, even mix over four classes and eight banks | at most 3.0 ctl_clk cycles per line | 2.969 |
+| queue head to first DFI command, no contention | at most 5 cycles | 5 |
+| DFI read data to first return-SRAM word, no contention | at most 5 cycles | 4 |
+| bench runs, on RTL and on both netlists from random starts | all pass | 18 of 18 items on RTL (6.9 s for the twelve runs at the bench's own count); gatesim 24 of 24 |
+| coverage | 90% of lines and branches | 99.82% and 98.94% |
+| mutants | 85% of all, 70% in control logic | 26 of 30, 18 of 20 in control logic |
+| faults planted in the repaired and revised logic | each fails a check | 8 of 8 fail the bench |
+| cells at synthesis | about 30,000 | 46,735 without buffers, delay cells and ties (99,452 with them), a miss of 56%, because the design is register-heavy: its 8,391 flops take 55% of the cell area, more than half of them holding whole lines in the queue heads, the read path and the merge buffer (runs/synth-1) |
+| starting utilization and outline | 52%, about 2.5:1, long side south, frozen outline | 52.33% (cells 749,647 um2, macros 770,133 um2), die 2715.84 x 1099.98 um (2.987 mm2) |
+| setup, slow, typical and fast, both modes | met | +0.239 ns at slow in func (u_queue_head.head_line[6] to u_scheduler.bank_met[51]), +2.144 at typical, +2.682 at fast; shift +15.546 ns at slow |
+| hold, slow, typical and fast, both modes | met | +0.028 ns at fast in func (u_read_path.ret_write_data[5] to an SRAM input; +0.053 ns at a DFI output), +0.108 at slow, +0.081 at typical; shift +0.032 ns at fast |
+| command-select loop in one ctl_clk cycle | met | +0.239 ns at slow (`make loop-report`, on sign-off's parasitics), no hold cell on it |
+| clock insertion and skew per domain, SRAM pins included | 2.7 ns and 0.6 ns | slow, func: ctl_clk 2.429 / 0.457, fab_clk 2.402 / 0.430, io_clk 2.006 / 0.189 ns; shift: scan_clk 2.457 / 0.495 ns (1.613 / 0.342 at typical), from `make clock-report` |
+| clock-pin slew at typical | at most 150 ps | 110.9 ps at worst (sign-off's clocks check) |
+| SRAM clock pins at the register mean | within 0.1 ns (plan, R19) | +0.056 to +0.359 ns from the ctl_clk mean, -0.090 to +0.021 ns from the fab_clk mean, at slow; a miss, listed in `signoff/pending` |
+| slew, capacitance, fanout, port buffers | within limits | none over (worst SRAM input 0.480 ns against 0.595 at slow); every switching port buffered |
+| hold buffers | under 8% of standard-cell area | 1.00% (747 cells), `make hold-report` |
+| static IR drop | under 3% per rail | VDD 0.183%, VSS 0.259%, fed over every TopMetal1 pin shape |
+| routing, DRC, LVS | clean | no router violation, no open or short; drc (862 rules) and lvs pass (the SRAMs as black boxes, density not checked by sign-off) |
+| antennas | none | none |
+| scan | 16 chains flushed on the final netlist | 16 of 16, 8,391 flops (`make scan-sim`) |
+| no control output unknown after reset | none | none (`make xcheck`) |
+| configuration shadow never loaded while fab_rst_n is low | proof | proved by k-induction, and the proof fails on the decoded enable (`make config-shadow-proof`) |
+| equivalence | final netlist equal to the RTL's synthesis | equiv and rtl pass |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | not built from signoff-9's database yet; release-1.1 built and read back every view from ECO 1's database |
 
 ## Closed and open
 
 Closed:
 
-- The specification, the interface document and the integration notes; the interface gives the repaired behaviour of the read path, the bank timer and the fab reset, the lowest value of each timing field, the flow-control figures, and the other statements that were false or missing.
+- The specification and the interface document; the interface gives the repaired behaviour of the read path, the bank timer and the fab reset, the lowest value of each timing field, the flow-control figures, and the other statements that were false or missing.
 - Two Murphi models of request ordering across classes, the merge buffer and scrub (`make model`, outside CI), each shown to fail on planted faults (`make model-faults`).
 - The whole RTL at full size, one module per file, with the eight SRAMs, clock gates, clock muxes and synchronizers behind wrappers, and revision 1.1's register rule.
 - Read data with a PHY read latency from 4 to 16 phases, different for each read: the read path keeps a burst that starts in the cycle that ends the previous one, and the scheduler credits the two decoded-line slots from the latest arrival against the earliest. The streams run checks 40 reads at latencies alternating 16 and 10 phases and random latencies from 4 to 16.
@@ -67,19 +66,19 @@ Closed:
 - Each repair reverted, and each case of the ERR_COUNT rule, is a `[[fault]]` of `signoff/keady_dmc.toml` that must fail the bench; each was seen to fail it, and every run passes on the repaired RTL in 6.9 s. The unrepaired RTL fails streams, regs, refresh and resets_fab.
 - The func SDC's comment on the reset bounds says that they reach only the two synchronizer flops of each reset.
 - The flow takes rebuffer chains out after every repair with the trees built and at global route, and balances early sinks to at most 0.4 ns after each clock's mean (runs/signoff-9).
-- Release 1.1 (runs/release-1.1-2).
+- The current design, signed off in signoff-9, and release 1.1 (runs/release-1.1-2).
 - CI (`bash .ci/run`): sign-off's lock, design, bench, coverage and mutants checks beside the flow through placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; sign-off's early checks on the placed database; sign-off's structure, size and crossings checks on the placed netlist; the floorplan check; and the placed slack of each clock and of the select loop against 5% of the period. CI was not run in this state before landing.
 
 Open:
 
-- Sign-off of the current design (signoff-9).
+- `signoff run --release` on signoff-9, and the hand-off views and integration notes from its database: `doc/integration.rst` still gives release-1.1's figures from ECO 1's database.
 - The size target of about 30,000 cells is missed by 56% (see Targets and results).
-- The SRAM clock pins land up to 0.290 ns after the register mean of ctl_clk in release 1.1, against the plan's 0.1 ns (R19, `signoff/pending`).
+- The SRAM clock pins land up to 0.359 ns after the register mean of ctl_clk, against the plan's 0.1 ns (R19, `signoff/pending`). Skew and hold with these pins included are met.
 - Clock nets are routed on the default rule (`signoff/pending`).
 - Mutant survivors of the current draw: an inverted SRAM write clock, which no zero-delay simulation can see; the configuration request synchronizer without reset, which a reset of the minimum length flushes; init_done stuck at 1 in refresh_due, which is equivalent since the refresh credit stays 0 before initialization; and config_start inverted in the CONFIG_BUSY term, which the other terms of CONFIG_BUSY cover except when a ctl reset meets a write in one cycle.
 - The scheduler's comment on the return ring says three lines stay spare, but at most 62 reads are started ahead of the read data channel, so two are. Mending the comment changes the RTL's content and so the layout, and it waits for the next RTL change.
 - The rebuffer-chain procedure stands twice, in `flow/place_repair.tcl` and `flow/rebuffer_chains.tcl`: moving placement onto the shared file would change the placement stage's inputs and so the layout of signoff-9.
-- Weaknesses: hold at fast has about 0.04 ns of margin on a DFI output and an SRAM input; the ECO stage has no rebuffer-chain removal; late tree leaves beyond a clock's reference are left to the ECO stage; detailed routing is not repeatable to the via between builds at different commits; the loop scripts count every path into a scheduler register as the loop.
+- Weaknesses: hold at fast has 0.028 ns of margin at an SRAM input and 0.032 ns on a scan path; the ECO stage has no rebuffer-chain removal; late tree leaves beyond a clock's reference are left to the ECO stage; detailed routing is not repeatable to the via between builds at different commits; the loop scripts count every path into a scheduler register as the loop.
 
 ## Use
 
