@@ -67,7 +67,7 @@ Closed:
 - The func SDC's comment on the reset bounds says that they reach only the two synchronizer flops of each reset.
 - The flow takes rebuffer chains out after every repair with the trees built and at global route, and balances early sinks to at most 0.4 ns after each clock's mean (runs/signoff-9).
 - The current design, signed off in signoff-9, and release 1.1 (runs/release-1.1-2).
-- CI (`bash .ci/run`): sign-off's lock, design, bench, coverage and mutants checks beside the flow through placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; sign-off's early checks on the placed database; sign-off's structure, size and crossings checks on the placed netlist; the floorplan check; and the placed slack of each clock and of the select loop against 5% of the period. CI was not run in this state before landing.
+- CI (`bash .ci/run`): sign-off's lock, design, bench, coverage and mutants checks beside the flow through placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; sign-off's early checks on the placed database; sign-off's structure, size and crossings checks on the placed netlist; the floorplan check; and the placed slack of each clock and of the select loop against 5% of the period. CI passed at 0165350 in a clean clone with an empty HOME: 6 passed, none listed, in 21.3 min, with sign-off's release run of signoff-9 on the machine; the later commits change only records and documents.
 
 Open:
 
