@@ -6,34 +6,33 @@ Its long south edge abuts the DFI 1:4 PHY.
 The fabric port and the AHB-Lite register port enter on the north edge, and the 148-bit I/O buses cross the block from west to east.
 The block is one flat level, ``keady_dmc``, with eight two-port SRAMs inside, and it is delivered as the views listed in `Hand-off views`_.
 
-These notes describe release 1.1.
-Its hand-off views are built from the final database of ECO 1 (the flow variant ``eco1``), and every measured figure below comes from that database in release-1.1, the build that the run record *release-1.1* describes.
+Every measured figure below comes from the build that the run record *signoff-9* describes, from its final database, its sign-off and the project's checks on that database.
 No figure is taken from an earlier run.
 
-.. table:: Sources of the figures, all from release-1.1
+.. table:: Sources of the figures, all from signoff-9
 
    ==========================================================  ==================================================================
    tables                                                      source
    ==========================================================  ==================================================================
-   outline, pins, port cells, supply pins, clock pins,         read from ECO 1's final database
+   outline, pins, port cells, supply pins, clock pins,         read from the final database of the flow
    SRAM ties and SRAM placement
-   clock trees                                                 clock-tree report on ECO 1's final database
-                                                               (``make eco1-clock-report``)
-   mean register arrival, port slack, reset bounds             sign-off of ECO 1 (``signoff/keady_dmc_eco1.toml``), timing check
-   IR drop and power                                           sign-off of ECO 1, IR and power checks
-   scan chains                                                 scan shift simulation of ECO 1's final netlist
-                                                               (``make eco1-scan-sim``), and the chains traced in its database
+   clock trees                                                 clock-tree report on the final database (``make clock-report``)
+   mean register arrival, port slack, reset bounds             sign-off (``signoff/keady_dmc.toml``), timing and clock checks
+   IR drop and power                                           sign-off, IR and power checks
+   scan chains                                                 scan shift simulation of the final netlist (``make scan-sim``),
+                                                               and the chains traced in the final database
+   hand-off views                                              ``make handoff`` on the final database
    ==========================================================  ==================================================================
 
 The sign-off status is given in the README.
 What remains open is listed below, and given again where it reaches the chip.
 
-.. table:: Open items of release-1.1
+.. table:: Open items of signoff-9
 
    =========================  ==========================================================================
    item                       figure
    =========================  ==========================================================================
-   SRAM clock pins            -0.008 to +0.290 ns from the register mean of ctl_clk at slow, against the
+   SRAM clock pins            +0.056 to +0.359 ns from the register mean of ctl_clk at slow, against the
                               plan's 0.1 ns, with skew and hold met with these pins included
    clock routing rule         clock nets on the default rule (no net of the database has another rule)
    =========================  ==========================================================================
@@ -41,15 +40,11 @@ What remains open is listed below, and given again where it reaches the chip.
 Release 1.1
 -----------
 
-Release 1.1 is ECO 1, given in *Keady-DMC specification*, section Revision 1.1.
+Release 1.1 is revision 1.1 of the RTL, given in *Keady-DMC specification*, section Revision 1.1, with the repairs of the read path, the bank timer and the fab reset.
 A write to ERR_COUNT clears only the counts whose bytes it writes, and ID reads 0x4B44_0101, as given in *Keady-DMC interface*, section Error counts.
-Nothing else changes at the ports or in the registers.
-
-ECO 1 is built on the routed final database of the frozen design.
-It adds 7 cells between x 120 and 326 um and y 1036 and 1055 um, each in place of fill cells, and routes again only the nets that it changes and one neighbouring net.
-Compared with the frozen design's final database, no cell, port, pin, macro or supply shape has moved, and the pin, supply-pin, SRAM and scan-chain tables below read the same from both databases.
-The hand-off views are built from ECO 1's final database.
-The frozen design is the successor build of release 1.0, and make still builds its final database, from which ECO 1 starts, beside that of ECO 1.
+The hand-off views come from the final database of the flow, which is built from this RTL.
+ECO 1 is not part of the build.
+Its scripts and configuration stay in the repository outside the build, and run at commit 14956b1.
 
 Port behaviour, registers and resets are specified in *Keady-DMC interface*, and the floorplan and clocking in *Keady-DMC specification*.
 
@@ -60,7 +55,7 @@ The outline is a rectangle with its origin at the lower left corner.
 The pin tables below assume the block is placed in R0, with its south edge on the PHY.
 A mirror about the vertical axis (MY) reverses the order of the DFI byte lanes along the south edge, so the PHY's lane order must be mirrored with it.
 
-.. table:: Outline, from ECO 1's final database
+.. table:: Outline, from the final database
 
    =================================  ===================================================
    item                               value
@@ -83,7 +78,7 @@ North and south pins are 0.2 um wide and 0.8 um deep on Metal2, and west and eas
 Pin centres lie on the block's own tracks, which start at the block origin: Metal2 every 0.48 um in x and Metal3 every 0.42 um in y.
 The platform's default tracks run the other way round (Metal2 at 0.42 um, Metal3 at 0.48 um), so a chip routed on them meets most of these pins off its grid.
 
-.. table:: Pins by edge, centres from ECO 1's final database
+.. table:: Pins by edge, centres from the final database
 
    ======  =====  =====  ==========================  ============  ===============
    edge    pins   layer  along the edge (um)         mean pitch    directions
@@ -95,26 +90,27 @@ The platform's default tracks run the other way round (Metal2 at 0.42 um, Metal3
    ======  =====  =====  ==========================  ============  ===============
 
 The cells that each pin's net meets inside the block are listed below.
-They are not all placed at their pins. Half of them lie within 41 um of their pins, and the farthest lies 845 um away (``dfi_rddata[87]``, centre to centre).
+They are not all placed at their pins. Half of them lie within 44 um of their pins, and the farthest lies 823 um away (``dfi_wrdata[37]``, centre to centre, x plus y).
 The wire between the pin and its cell is inside the port budgets below.
 
-.. table:: Cells on the pin nets, from ECO 1's final database
+.. table:: Cells on the pin nets, from the final database
 
    ==============================================  =====  ==================================================================
    pins                                            count  cells on the pin's net
    ==============================================  =====  ==================================================================
-   inputs that logic reads                         782    one buffer (sg13g2_buf_1 to sg13g2_buf_16)
-   inputs that logic reads, with a diode           28     one buffer and one antenna diode (sg13g2_antennanp)
+   inputs that logic reads                         750    one buffer (sg13g2_buf_1 to sg13g2_buf_16)
+   inputs that logic reads, with a diode           59     one buffer and one antenna diode (sg13g2_antennanp)
+   ``dfi_rddata[133]``                             1      one buffer and two antenna diodes
    ``test_mode``                                   1      two buffers (sg13g2_buf_4 and sg13g2_buf_8)
    inputs that no logic reads                      10     none (for example ``ahb_htrans[0]`` and ``dfi_phyupd_type``)
-   outputs that switch                             858    one driving buffer (sg13g2_buf_1 to sg13g2_buf_8)
-   ``dfi_address[16]``                             1      one driving delay cell (sg13g2_dlygate4sd3_1) from hold repair
+   outputs that switch                             836    one driving buffer (sg13g2_buf_1 to sg13g2_buf_8)
+   outputs that switch, from hold repair           23     one driving delay cell (sg13g2_dlygate4sd3_1), all on ``dfi_wrdata``
    ``dfi_wrdata_mask``                             40     one tie cell (sg13g2_tielo) each
    ==============================================  =====  ==================================================================
 
 Each of the 592 I/O pass-through nets has one sg13g2_buf_16 driver.
 On an input it is the port buffer, which drives the register alone or with an antenna diode.
-On an output it is a repeater within 103 um of the output register, whose net crosses the block to a sg13g2_buf_4 within 70 um of the pin.
+On an output it is a repeater within 97 um of the output register, whose net crosses the block to a sg13g2_buf_4 within 77 um of the pin.
 
 South edge
 ~~~~~~~~~~
@@ -125,7 +121,7 @@ Within a lane the pins run from west to east in this order: the 64 write-data bi
 The data bits of lane L (0 to 3) are bits 40b + 8L to 40b + 8L + 7 of each 40-bit beat b, and those of lane 4 are the check bits 40b + 32 to 40b + 39.
 The mask bits of lane L are ``dfi_wrdata_mask[L + 5k]`` for k from 0 to 7.
 
-.. table:: South edge from west to east, from ECO 1's final database
+.. table:: South edge from west to east, from the final database
 
    ======================  ===================  ===============================================================================
    group                   x (um)               pins
@@ -148,7 +144,7 @@ The phase of a DFI bit is given by its position in the bus, as in *Keady-DMC int
 North edge
 ~~~~~~~~~~
 
-.. table:: North edge from west to east, from ECO 1's final database
+.. table:: North edge from west to east, from the final database
 
    ===================  ===================  ==================================================================
    group                x (um)               pins
@@ -179,7 +175,7 @@ Power pins
 The block's supply pins are its TopMetal1 straps, 2.2 um wide and running the full height of the die.
 VDD and VSS alternate every 37.8 um, so each net repeats every 75.6 um.
 
-.. table:: TopMetal1 supply pins, left edges of the straps from ECO 1's final database
+.. table:: TopMetal1 supply pins, left edges of the straps from the final database
 
    =====  =====  ===================================  ===============
    net    pins   x of the left edge (um)              y (um)
@@ -194,19 +190,19 @@ The SRAM supplies (VDD!, VDDARRAY! and VSS!) are joined to these nets inside the
 The chip's TopMetal2 straps run east to west over the block and must cross every one of the 71 pins, with TopVia2 at each crossing.
 Because each pin spans the full height, the crossings can lie at any y.
 The pitch of the crossings adds little drop along the pins.
-At the mean current of 3.2 mA a pin (110 mA at 1.2 V over 35 VDD pins, taken as spread evenly over 1100 um of TopMetal1 at 0.021 ohm/sq), crossings 200 um apart add about 0.1 mV midway between them, and crossings only at the north and south ends add about 4.1 mV (0.34%).
+At the mean current of 3.1 mA a pin (109 mA at 1.2 V over 35 VDD pins, taken as spread evenly over 1100 um of TopMetal1 at 0.021 ohm/sq), crossings 200 um apart add about 0.1 mV midway between them, and crossings only at the north and south ends add about 4.1 mV (0.34%).
 These two figures are estimates, not measurements.
 
-In release-1.1, sign-off measured the static drop inside the block with ideal supplies over the whole length of every TopMetal1 pin, at the typical corner with the power of the throughput workload (132.3 mW).
+Sign-off measured the static drop inside the block with ideal supplies over the whole length of every TopMetal1 pin, at the typical corner with the power of the throughput workload (131.0 mW).
 The limit is 3% of 1.2 V on each rail for the block and the chip together, because their drops add, and the rest is left to the chip.
 
-.. table:: Static IR drop in release-1.1 and the part left to the chip
+.. table:: Static IR drop in signoff-9 and the part left to the chip
 
    =====  ======================  =========================  ==================================
    rail   block (measured)        worst point (um)           left to the chip, at the pins
    =====  ======================  =========================  ==================================
-   VSS    2.75 mV (0.229%)        980.0, 653.6               33.2 mV (2.77%)
-   VDD    2.71 mV (0.226%)        2699.8, 702.6              33.3 mV (2.77%)
+   VSS    3.11 mV (0.259%)        889.2, 698.9               32.9 mV (2.74%)
+   VDD    2.19 mV (0.183%)        2699.8, 861.3              33.8 mV (2.82%)
    =====  ======================  =========================  ==================================
 
 The chip's figure must cover the drop from its supply to the TopMetal1 pins, the chip's own TopVia2, and the drop along the pins between its crossings.
@@ -216,9 +212,9 @@ Clocks
 
 Each functional clock runs from its pin to a test mux near the die centre (x 1347.84 to 1372.80 um, y 563.22 um) and from there into its tree.
 The test mux selects scan_clk in test mode, so in shift all three trees are driven from the scan_clk pin.
-Each of the four clock pins drives a single sg13g2_buf_16, placed within 22 um of the pin, so no clock pin drives the long trunk to the muxes itself.
+Each of the four clock pins drives a single sg13g2_buf_16, placed within 29 um of the pin, so no clock pin drives the long trunk to the muxes itself.
 
-.. table:: Clock pins, from ECO 1's final database
+.. table:: Clock pins, from the final database
 
    =============  =====  ===================  ============
    clock          edge   pin centre (um)      period
@@ -231,36 +227,36 @@ Each of the four clock pins drives a single sg13g2_buf_16, placed within 22 um o
 
 The PHY and fabric PLL trees are balanced against these figures.
 Insertion is the latest arrival at any sink (register or SRAM clock pin) after the clock pin, mean is the mean register arrival, and skew is the latest minus the earliest sink.
-The figures are late arrivals with the 5% derate of the constraints, on sign-off's extraction at each corner (``make eco1-clock-report``).
+The figures are late arrivals with the 5% derate of the constraints, on sign-off's extraction at each corner (``make clock-report``).
 The targets are 2.7 ns of insertion and 0.6 ns of skew per domain in both modes, SRAM clock pins included.
 
-.. table:: Clock trees of release-1.1, by the clock-tree report on ECO 1's final database (ns)
+.. table:: Clock trees in signoff-9, by the clock-tree report on the final database (ns)
 
    =====  ======  ============  =====  =========  =====  =====  ===================  ==========================
    mode   corner  clock         sinks  insertion  mean   skew   SRAM pins from mean  against 2.7 and 0.6 ns
    =====  ======  ============  =====  =========  =====  =====  ===================  ==========================
-   func   slow    ``ctl_clk``   6283   2.325      2.003  0.495  -0.008 to +0.290     met
-   func   slow    ``fab_clk``   1803   2.503      2.249  0.439  -0.046 to +0.051     met
-   func   slow    ``io_clk``    298    2.089      2.040  0.098                       met
-   func   typ     ``ctl_clk``   6283   1.538      1.293  0.358  -0.028 to +0.213     met
-   func   typ     ``fab_clk``   1803   1.689      1.496  0.339  -0.044 to +0.037     met
-   func   typ     ``io_clk``    298    1.382      1.349  0.068                       met
-   func   fast    ``ctl_clk``   6283   1.087      0.893  0.274  -0.034 to +0.165     met
-   func   fast    ``fab_clk``   1803   1.209      1.053  0.278  -0.035 to +0.029     met
-   func   fast    ``io_clk``    298    0.972      0.948  0.051                       met
-   shift  slow    ``scan_clk``  8368   2.425      2.084  0.541                       met
-   shift  typ     ``scan_clk``  8368   1.598      1.357  0.376                       met
-   shift  fast    ``scan_clk``  8368   1.146      0.950  0.294                       met
+   func   slow    ``ctl_clk``   6301   2.429      2.070  0.457  +0.056 to +0.359     met
+   func   slow    ``fab_clk``   1808   2.402      2.114  0.430  -0.090 to +0.021     met
+   func   slow    ``io_clk``    298    2.006      1.938  0.189                       met
+   func   typ     ``ctl_clk``   6301   1.587      1.337  0.326  +0.037 to +0.250     met
+   func   typ     ``fab_clk``   1808   1.569      1.361  0.300  -0.083 to +0.014     met
+   func   typ     ``io_clk``    298    1.310      1.267  0.123                       met
+   func   fast    ``ctl_clk``   6301   1.114      0.924  0.260  +0.025 to +0.187     met
+   func   fast    ``fab_clk``   1808   1.093      0.934  0.234  -0.075 to +0.008     met
+   func   fast    ``io_clk``    298    0.914      0.879  0.094                       met
+   shift  slow    ``scan_clk``  8391   2.457      2.112  0.495                       met
+   shift  typ     ``scan_clk``  8391   1.613      1.372  0.342                       met
+   shift  fast    ``scan_clk``  8391   1.147      0.959  0.270                       met
    =====  ======  ============  =====  =========  =====  =====  ===================  ==========================
 
 Every insertion and skew target is therefore met in both modes.
-In shift the three trees below scan_clk reach 2.378 ns (ctl), 2.387 ns (fab) and 2.425 ns (io) at slow, with 0.495, 0.439 and 0.098 ns of skew within each tree.
+In shift the three trees below scan_clk reach 2.457 ns (ctl), 2.392 ns (fab) and 2.430 ns (io) at slow, with 0.452, 0.430 and 0.189 ns of skew within each tree.
 *Keady-DMC specification*, section Clocks and scan, places each SRAM clock pin at the register mean of its domain.
-In release-1.1 the SRAM clock pins of ctl_clk arrive from 0.008 ns before to 0.290 ns after that mean at slow, and those of fab_clk from 0.046 ns before to 0.051 ns after it.
+In signoff-9 the SRAM clock pins of ctl_clk arrive from 0.056 ns to 0.359 ns after that mean at slow, and those of fab_clk from 0.090 ns before to 0.021 ns after it.
 Hold at the SRAM inputs is repaired against these late clocks.
 The sinks of ctl_clk and fab_clk include the 8 SRAM clock pins of each domain, and scan_clk has none, because the SRAM clocks stop in shift.
-Register clock pins reached at most 81.7 ps of slew at the typical corner against 150 ps, so sign-off found none over.
-On all pins of the trees (buffers, gates, muxes and clock pins) the clock-tree report gives at most 0.250 ns at slow and 0.207 ns at typical, both at ``clkbuf_leaf_234_ctl_clk_int_regs/A``.
+Register clock pins reached at most 110.9 ps of slew at the typical corner against 150 ps, so sign-off found none over.
+On all pins of the trees (buffers, gates, muxes and clock pins) the clock-tree report gives at most 0.287 ns at slow (``clock_split_1448207/A``) and 0.239 ns at typical (``clkbuf_leaf_154_ctl_clk_int_regs/A``).
 
 The chip can rely on the DFI and fabric budgets only where the PHY and the fabric clock their registers at the mean arrival of the matching domain, at each corner.
 The mean grows by a factor of about two from fast to slow, so a PHY tree that does not track it loses the difference from the DFI budget.
@@ -291,49 +287,49 @@ On the I/O pass-through, the budget on each side covers the path between the pin
 Setup uncertainty is 0.225 ns on ctl_clk, 0.3 ns on fab_clk, 0.375 ns on io_clk and 1.2 ns on scan_clk, and hold uncertainty is 0.05 ns on each.
 Cells and nets are derated by 5% early and late.
 
-.. table:: Mean register arrival after the clock pin in release-1.1, from sign-off's timing of ECO 1 (ns)
+.. table:: Mean register arrival after the clock pin in signoff-9, from sign-off's timing (ns)
 
    ==========  ============  ===========  ============  =============================
    corner      ``ctl_clk``   ``fab_clk``  ``io_clk``    ``scan_clk`` (shift)
    ==========  ============  ===========  ============  =============================
-   slow        1.907         2.141        1.943         1.984
-   typical     1.231         1.424        1.284         1.292
-   fast        0.850         1.002        0.902         0.904
+   slow        1.972         2.013        1.845         2.011
+   typical     1.273         1.295        1.206         1.306
+   fast        0.880         0.889        0.837         0.913
    ==========  ============  ===========  ============  =============================
 
-The budgets count from the register whose arrival lies nearest this mean, at most 0.003 ns from it.
+The budgets count from the register whose arrival lies nearest this mean, at most 0.001 ns from it.
 These means carry no late derate, so they lie about 5% below the late means of the clock-tree report above.
-Every register on a port path lies within 0.128 ns of the mean for ctl_clk, 0.180 ns for fab_clk and 0.047 ns for io_clk, and within 0.325 ns for scan_clk, each at slow, where the spread is largest.
+Every register on a port path lies within 0.067 ns of the mean for ctl_clk, 0.274 ns for fab_clk and 0.116 ns for io_clk, and within 0.326 ns for scan_clk, each at slow, where the spread is largest.
 
-.. table:: Worst port slack of release-1.1 in func, by sign-off's timing of ECO 1 (ns)
+.. table:: Worst port slack in func, by sign-off's timing in signoff-9 (ns)
 
    ====================  ===================  ===========================  ===================  ===========================
    interface             input setup, slow    input hold, worst corner     output setup, slow   output hold, worst corner
    ====================  ===================  ===========================  ===================  ===========================
-   DFI                   2.789                0.334 (fast)                 2.397                0.038 (fast)
-   fabric port           0.607                0.431 (fast)                 3.762                0.609 (fast)
-   AHB-Lite              0.512                0.501 (fast)                 4.141                0.656 (fast)
-   ``io_to_l2``          3.887                0.466 (fast)                 3.937                0.661 (fast)
-   ``l2_to_io``          3.863                0.424 (fast)                 3.701                0.655 (fast)
+   DFI                   2.872                0.391 (fast)                 2.523                0.053 (fast)
+   fabric port           0.812                0.487 (fast)                 3.708                0.657 (fast)
+   AHB-Lite              0.470                0.562 (fast)                 4.147                0.608 (fast)
+   ``io_to_l2``          3.942                0.417 (fast)                 3.679                0.649 (fast)
+   ``l2_to_io``          4.020                0.424 (fast)                 3.664                0.663 (fast)
    ====================  ===================  ===========================  ===================  ===========================
 
 Every port path met its budget in func at every corner.
-The smallest margins are the output hold of ``dfi_wrdata[43]`` at fast (0.038 ns) and the input setup from ``ahb_haddr[11]`` to a bit of ``ahb_hrdata`` at slow (0.512 ns), where logic lies between the pin and its first flop.
+The smallest margins are the output hold of ``dfi_wrdata[171]`` at fast (0.053 ns) and the input setup from ``ahb_haddr[9]`` to a bit of ``ahb_hrdata`` at slow (0.470 ns), where logic lies between the pin and its first flop.
 For inputs the figures are the worst path of each endpoint as sign-off lists them, so a port path to an endpoint whose worst path starts inside the block is not counted.
 The reset inputs are bounded separately, as given in `Resets`_.
 
-.. table:: Worst port slack of release-1.1 in shift, by sign-off's timing of ECO 1 (ns)
+.. table:: Worst port slack in shift, by sign-off's timing in signoff-9 (ns)
 
    ====================  ===================  ===========================  ===================  ===========================
    interface             input setup, slow    input hold, worst corner     output setup, slow   output hold, worst corner
    ====================  ===================  ===========================  ===================  ===========================
-   DFI                   26.881               0.447 (fast)                 26.550               0.322 (fast)
-   fabric port           24.267               0.403 (fast)                 27.312               0.143 (fast)
-   AHB-Lite              24.172               0.473 (fast)                 27.691               0.190 (fast)
-   ``io_to_l2``          27.622               0.434 (fast)                 27.119               0.380 (fast)
-   ``l2_to_io``          27.598               0.338 (slow)                 26.883               0.375 (fast)
-   ``scan_in``           27.338               0.352 (fast)
-   ``scan_out``                                                            27.122               0.238 (fast)
+   DFI                   26.983               0.489 (fast)                 26.658               0.352 (fast)
+   fabric port           24.405               0.496 (fast)                 27.316               0.147 (fast)
+   AHB-Lite              24.063               0.571 (fast)                 27.755               0.098 (fast)
+   ``io_to_l2``          27.626               0.368 (slow)                 26.905               0.332 (fast)
+   ``l2_to_io``          27.704               0.343 (slow)                 26.889               0.346 (fast)
+   ``scan_in``           27.375               0.377 (fast)
+   ``scan_out``                                                            27.193               0.238 (fast)
    ====================  ===================  ===========================  ===================  ===========================
 
 In shift every port path met its budget at every corner.
@@ -366,7 +362,7 @@ After the later of ctl_rst_n and fab_rst_n is released, the fabric port accepts 
 In func the constraints bound each reset from its pin to the two flops of its synchronizer by half a period of its domain (3.75 ns, 5.0 ns and 6.25 ns).
 The other registers of the domain take the reset from the second flop through its clear-to-Q arc, which the timing does not follow, so their assertion is not bounded.
 In shift the pin reaches every register of its domain directly, and the constraints bound it to all of them by 20 ns.
-In release-1.1 sign-off found at least 3.166 ns of slack against the func bounds (recovery from ``ctl_rst_n`` at slow) and 15.980 ns against the shift bound (recovery from ``fab_rst_n`` at slow).
+In signoff-9 sign-off found at least 2.606 ns of slack against the func bounds (recovery from ``ctl_rst_n`` at slow) and 15.546 ns against the shift bound (recovery from ``fab_rst_n`` at slow).
 The path from the chip's reset source to the pin is the chip's.
 
 Test
@@ -387,24 +383,22 @@ port                func     shift          notes
 
 The test muxes are plain multiplexers (sg13g2_mux2_2), so test_mode must change only while the clocks are stopped or every reset is asserted.
 During shift the tester must hold the three resets high, because in test mode they reach the flops directly.
-Capture (test_mode at 1, scan_en at 0) was not timed in release-1.1, because the specification names only the functional and shift modes.
+Capture (test_mode at 1, scan_en at 0) is not timed, because the specification names only the functional and shift modes.
 The chip's test flow must time it before capture patterns are used.
 
 Each chain lies inside one clock tree, so shift needs no lockup latch.
-ECO 1 adds no flop.
-The lengths below come from ``make eco1-scan-sim`` on ECO 1's final netlist, which flushed all 16 chains (8,368 flops), and the trees from the chains traced in ECO 1's final database, which hold the same 8,368 flops.
+The lengths below come from ``make scan-sim`` on the final netlist, which flushed all 16 chains (8,391 flops), and the trees from the chains traced in the final database, which hold the same 8,391 flops.
 
 =============  ==========  =============
 chains         tree        flops each
 =============  ==========  =============
-0 to 10        ctl_clk     523
-11             ctl_clk     522
-12 and 13      fab_clk     599
-14             fab_clk     597
+0 to 10        ctl_clk     525
+11             ctl_clk     518
+12 to 14       fab_clk     600
 15             io_clk      298
 =============  ==========  =============
 
-A full load therefore takes 599 shift cycles.
+A full load therefore takes 600 shift cycles.
 
 SRAM test pins
 ~~~~~~~~~~~~~~
@@ -412,7 +406,7 @@ SRAM test pins
 The kit's SRAM (RM_IHPSG13_2P_256x32_c2_bm_bist) has a BIST port on each side, which the block does not use.
 Every tie is a tie cell inside the block, and none of these pins reaches a block port.
 
-.. table:: SRAM pins tied in the wrapper, as read from ECO 1's final database
+.. table:: SRAM pins tied in the wrapper, as read from the final database
 
    ===============================================================  =========  ==========================================
    SRAM pins                                                        tied to    reason
@@ -440,7 +434,7 @@ The block uses Metal1 to Metal5 and TopMetal1 over its whole outline, so the chi
 Pins are reached at the die edge on their own layer.
 Inside the block the SRAMs are fixed as follows, each with rows cut 10 um from its edges and a placement blockage that widens this to 20 um on its pin edge.
 
-.. table:: SRAM placement, from ECO 1's final database
+.. table:: SRAM placement, from the final database
 
    =================================================  =======  ========================  ====================
    instances, west to east                            orient   y (um)                    pin edge
@@ -456,27 +450,28 @@ The SRAM abstracts carry no obstruction above Metal4, and the block runs 14 Meta
 Hand-off views
 --------------
 
-``make handoff`` builds the views for the chip into ``build/handoff/`` from ECO 1's final database and its GDS.
+``make handoff`` builds the views for the chip into ``build/handoff/`` from the final database of the flow and its GDS, and reads each of them back.
 They are generated and are not kept in the repository.
+In signoff-9 every view read back.
 
 - GDS of the block, with the kit's SRAM layouts merged.
-- LEF abstract with the outline, the signal pins and their layers, obstructions on Metal1 to TopMetal1, and the TopMetal1 supply pins.
+- LEF abstract with the outline, the 1,720 signal pins and their layers, obstructions on Metal1 to TopMetal1, and the TopMetal1 supply pins.
 - Liberty timing models at the slow, typical and fast corners, for func and for shift (six models).
-- Gate-level Verilog netlist, with and without supply pins.
-- SPEF at each corner, which is sign-off's own extraction when sign-off's record names the same database.
-- SDC of func and of shift.
+- Gate-level Verilog netlist, with and without supply pins, and without fill cells.
+- SPEF at each corner, which is sign-off's own extraction when sign-off's record names the same database, as it did in signoff-9.
+- SDC of func and of shift. Each clock's budgets count from one register, the one nearest the mean arrival over all three corners, which lay at most 4.5 ps from that mean in signoff-9.
 
 The views describe the database that built them.
 
 What sign-off did not check
 ---------------------------
 
-These items were not covered by sign-off of ECO 1 in release-1.1, or rest on an abstract or a typical-only model.
+These items were not covered by sign-off in signoff-9, or rest on an abstract or a typical-only model.
 
 =====================  =======================================================================================================
 area                   what was left out
 =====================  =======================================================================================================
-DRC                    Sign-off ran 862 rules of the kit's deck on ECO 1's GDS with no marker. The SRAMs were black boxes.
+DRC                    Sign-off ran 862 rules of the kit's deck on the final GDS with no marker. The SRAMs were black boxes.
 density                No metal fill was inserted (the database holds no fill shapes), and sign-off did not check density.
                        The kit asks for 35% to 60% on Metal1 to Metal5 and 25% to 70% on TopMetal1 and TopMetal2 in
                        200 um windows, and the TopMetal1 straps cover about 6% of the area. Fill must therefore be added
@@ -488,14 +483,13 @@ extraction             The kit's extraction rules are nominal only, so sign-off 
 IR drop                Static only, with ideal supplies along every TopMetal1 pin, at the typical corner with power from a
                        simulation without cell delays (glitch power left out). Each SRAM's current enters at its Metal4
                        supply pins from its abstract. No dynamic drop was analysed.
-power                  132.3 mW at the typical corner only, from the same simulation. This figure is an estimate.
+power                  131.0 mW at the typical corner only, from the same simulation. This figure is an estimate.
 SRAM timing            The fast corner pairs the cells at -40 C with the kit's SRAM model at -55 C, the only fast
                        SRAM model in the kit.
 capture                Not timed, as given in `Test`_.
 equivalence            Compared with scan_en and test_mode at 0, so the scan paths and ``scan_out`` were not compared.
 crossings              Structure only, in func. Gray coding, pulse widths and data stability were left to the testbench,
                        and paths inside the SRAMs between their two clocks were not seen.
-ECO                    The frozen design's own ECO stage repaired on the flow's extraction (its rules scaled by the kit's
-                       corner factors), and sign-off then judged the result on its own extraction. ECO 1 repaired
-                       nothing, and its timing was read on sign-off's extraction.
+ECO                    The flow's ECO stage repaired on the flow's extraction (its rules scaled by the kit's corner
+                       factors), and sign-off then judged the result on its own extraction.
 =====================  =======================================================================================================
