@@ -3,7 +3,7 @@ Keady-DMC design review
 
 The plan was reviewed before design work by working concrete cases through it, recomputing its budgets and keeping only faults that could be shown with a failing case.
 Each row gives the case, its severity, the fix or the reason for none, and the testbench run (by its plusargs) or flow run that covers it.
-Rows R1 to R9 came from the first review, rows R10 to R15 from a second reading of the plan against the requirements, rows R16 to R19 from a review of the clock structure after the first routed run, and rows E1 to E5 from a review of the plan of revision 1.1 (ECO 1) before its work began.
+Rows R1 to R9 came from the first review, rows R10 to R15 from a second reading of the plan against the requirements, rows R16 to R19 from a review of the clock structure after the first routed run, rows E1 to E5 from a review of the plan of revision 1.1 (ECO 1) before its work began, and rows F1 and F2 from a review of the repairs of the read path, the bank timer, the fab reset and the configuration copy, made after their layout (signoff-9).
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +135,17 @@ Rows R1 to R9 came from the first review, rows R10 to R15 from a second reading 
      - The function checks of both designs, and the patch and synthesis of ECO 1, run beside ``make place``.
      - the CI time in runs/release-1.1
 
+   * - F1
+     - ``fab_rst_n`` falls within the setup window of the last fab_clk edge at which the synchronized ctl reset is still in force (both resets legal, not overlapping at the pins). The clear select of CTRL, TIMING0 to TIMING2, INIT and SCRUB is formed from the asynchronously falling ``fab_rst_sync_n``, so each of the 192 flops may take its reset value, keep its old value or go metastable, and no later edge clears the mix. The copy sent after the reset carries it, for example TRFC 128 from a programmed 160 and a reset value of 139.
+     - serious
+     - Not made yet: the clear is to be decided in one flop without reset, so that every bit follows one value, which needs a new layout. The comment at those registers in ``rtl/dmc_ahb_regs.sv`` claims that no reset changes their inputs between edges, which this case contradicts.
+     - none yet; open in the README
+   * - F2
+     - At power-up ``fab_rst_n`` is held low alone and released, and ``ctl_rst_n`` follows alone. No fab_clk edge sees both resets, so the six registers keep their power-up state, and the copy carries it to the ctl side.
+     - serious
+     - *Keady-DMC interface*, section Resets, requires both resets low together for at least 100 ns at power-up.
+     - ``make xcheck``, which starts with both resets low together
+
 The two points that the review of revision 1.1 could not check were answered on the routed database of release-1.1.
 The clear decode's tree is split without removing a cell: UNCORRECTABLE keeps every buffer, and the pins of CORRECTED move to a new net, one tree buffer among them whose five loads all belong to CORRECTED (*Keady-DMC specification*, section Revision 1.1).
 The new decode of ID adds one gate ahead of bit 0 of the read data, and the worst setup slack of the read-data and count registers at slow stayed at +0.512 ns, on an AHB address input (runs/eco1-1).
-

@@ -341,6 +341,7 @@ Each domain has its own active-low reset.
 A reset is asserted asynchronously and released through a synchronizer in its own domain, so the chip can release it at any time.
 The reset of one domain also reaches the other domain through a two-flop synchronizer and clears the link between fab_clk and ctl_clk there, which needs the other domain's clock to run during the reset.
 The minimum lengths assume that ctl_clk and fab_clk both run.
+At power-up both resets must be low together for at least 100 ns, since the six registers that the configuration copy is made from are cleared only then.
 *Keady-DMC interface*, section Resets, gives the full behaviour.
 
 =============  ==========  ===========  =====================================================================================

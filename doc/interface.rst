@@ -446,6 +446,7 @@ The register port takes every transfer whose address phase ends on the third ris
 The first request after that point is served normally.
 
 Each reset must be held low for at least 100 ns, which covers the synchronizer and the two clearing edges of the other domain at its slowest clock.
+At power-up, ctl_rst_n and fab_rst_n must be held low together for at least 100 ns before either is released, because CTRL, TIMING0 to TIMING2, INIT and SCRUB take their reset values only while both resets are in force.
 io_rst_n must be held low for at least 50 ns.
 
 I/O pass-through

@@ -72,6 +72,8 @@ Closed:
 Open:
 
 - `signoff run --release` on signoff-9.
+- A defect found by the review of the repairs after signoff-9 (*Keady-DMC design review*, F1): a fab reset that falls at the last fab_clk edge at which the synchronized ctl reset is still in force can leave CTRL, TIMING0 to TIMING2, INIT and SCRUB with a bit-by-bit mix of old and reset values, because their clear select is formed from the asynchronously falling fab reset. The mend (the clear decided in one flop) changes the RTL and needs a new layout; signoff-9 does not have it. Sign-off's checks do not see this case, since it needs gate-level timing at one edge.
+- At power-up both resets must be held low together (F2); the interface now requires it.
 - The size target of about 30,000 cells is missed by 56% (see Targets and results).
 - The SRAM clock pins land up to 0.359 ns after the register mean of ctl_clk, against the plan's 0.1 ns (R19, `signoff/pending`). Skew and hold with these pins included are met.
 - Clock nets are routed on the default rule (`signoff/pending`).
