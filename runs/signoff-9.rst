@@ -155,4 +155,11 @@ Worst paths from sign-off's report:
 Hold at fast has 10 ps less margin than in release-1.1; the ECO stage's own extraction read +0.035 ns.
 The SRAM clock pins of ctl_clk stand further from the register mean than in release-1.1, and stay on the pending list (``sram_clock_lead``).
 
-Not run in this record: ``make handoff`` on this database, and CI.
+``signoff run --release -j 6`` on the same results then passed every release bar in 21 min:
+
+::
+
+    SIGNOFF PASS keady_dmc: 31 passed; not applicable: frozen, rebuilt, levels
+
+``make handoff`` then built every view from the final database and read each back, and the integration notes were measured on this database.
+CI was run at 0165350 in a clean clone beside the release run (6 passed, 21.3 min).
