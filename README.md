@@ -15,6 +15,7 @@ The specification is in `doc/plan.rst` (structure, sizes and margins), `doc/inte
 The design is signed off at the current commit's RTL and flow: in signoff-9 (runs/signoff-9) `make signoff` gave SIGNOFF PASS (30 checks passed, the lock and the planted faults included), and every project check passed in the same run.
 signoff-9 is a clean clone with an empty build folder at the default 6 threads, with the locked limits beside it. Its synthesis, floorplan and placement ran at 1861faf, its tree stage and every later stage at 697f3bf, and `make signoff` at d50f729; the commits after 697f3bf change no input of the flow, which make confirmed by content, and the commits after d50f729 change only records and documents.
 `signoff run --release` on signoff-9's results then gave SIGNOFF PASS with 31 checks passed, the record check among them.
+A review of the repairs after the layout found one defect that sign-off cannot see, a reset race in the kept configuration registers, which is open (see Open, F1).
 
 Release 1.1 was made at 14956b1 in release-1.1-2 (runs/release-1.1-2): one `make signoff` from an empty build folder gave SIGNOFF PASS for the frozen design of revision 1.0 (29 passed) and for ECO 1 (31 passed), with every project check passing on both, and `signoff run --release` then gave SIGNOFF PASS on both (30 and 32 passed).
 Release 1.1 is ECO 1 on the routed database of revision 1.0, without the repairs of the read path, the bank timer and the fab reset that the current RTL has.
