@@ -12,7 +12,7 @@ SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/keady_dmc_flow.s
 FLOORPLAN_INPUTS = flow/floorplan_size.tcl flow/floorplan.tcl flow/pins.tcl flow/make_tracks.tcl \
 	flow/fastroute.tcl flow/keepout.tcl flow/pdn.tcl flow/stage_checks.tcl flow/check_floorplan_stage.tcl \
 	flow/set_rc.tcl
-PLACE_INPUTS = flow/scan_stitch.tcl flow/stage_checks.tcl flow/check_place_stage.tcl flow/io_buffers.tcl flow/place_repair.tcl \
+PLACE_INPUTS = flow/scan_stitch.tcl flow/stage_checks.tcl flow/check_place_stage.tcl flow/io_buffers.tcl flow/place_repair.tcl flow/rebuffer_chains.tcl \
 	flow/backend.mk
 CTS_INPUTS = flow/backend.mk flow/cts_repair.tcl flow/rebuffer_chains.tcl
 ROUTE_INPUTS = flow/backend.mk flow/route_prepare.tcl flow/route_repair.tcl flow/rebuffer_chains.tcl

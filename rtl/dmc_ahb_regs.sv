@@ -97,6 +97,7 @@ module dmc_ahb_regs (
   // data phase of a write
   logic       write_active;
   logic       config_write_active;
+  logic       config_clear;
   logic [9:0] write_word;
   logic [3:0] write_lanes;
   logic       error_first_cycle;
@@ -263,14 +264,17 @@ module dmc_ahb_regs (
   end
 
   // CTRL, TIMING0 to TIMING2, INIT and SCRUB keep their values across a fab reset alone, so that the
-  // copy sent after it keeps the timing that the DRAM runs with. They return to their reset values only
-  // while the ctl side is in reset too. Their write decode has no asynchronous reset, so that a reset
-  // falling during a write never changes their inputs between edges.
+  // copy sent after it keeps the timing that the DRAM runs with. They return to their reset values on
+  // the edge after each fab_clk edge at which the fab reset and the synchronized ctl reset are both in
+  // force. That decision is taken by config_clear, one flop without reset, so that all their bits follow
+  // one settled select even when the fab reset falls just ahead of an edge; config_write_active samples
+  // the fab reset in the same way. The fab reset reaches their inputs only through these two flops.
   always_ff @(posedge clk) begin
+    config_clear        <= !rst_n & ctl_reset;
     config_write_active <= address_phase & ahb_hwrite & !address_error & rst_n;
     write_word          <= address_word;
     write_lanes         <= address_lanes;
-    if (!rst_n && ctl_reset) begin
+    if (config_clear) begin
       ctrl    <= '0;
       timing0 <= TIMING0_RESET;
       timing1 <= TIMING1_RESET;

@@ -248,8 +248,9 @@ module dmc_scheduler #(
     end
   end
 
-  // three return lines stay spare, because the space flag and the
-  // reservation both trail the choice by a cycle
+  // two return lines stay spare, because the space flag and the
+  // reservation both trail the choice by a cycle: at most 62 reads are
+  // started ahead of the read data channel
   logic [6:0] ret_tail_sync;
   logic [6:0] ret_tail_binary;
   logic [6:0] ret_reserved;
