@@ -1,4 +1,4 @@
-FLOW_CORES ?= 6
+FLOW_CORES ?= 8
 FLOW_WORK ?= build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/keady_dmc/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/keady_dmc/base
