@@ -31,6 +31,7 @@ help:
 	@echo "make xcheck      four-state simulation: no control output unknown after reset"
 	@echo "make select-equivalence  k-induction proof that the select loop's flags keep the scheduler of b39f5e0"
 	@echo "make config-shadow-proof  proof that a fab reset never loads the configuration shadow"
+	@echo "make regs-clear-check  the fab reset reaches the six configuration registers only through flops"
 
 # rtl lint
 lint:
@@ -63,7 +64,8 @@ ci: function place early placed-logic check-floorplan check-place-timing
 
 # full sign-off from the final database, and beside it the project's checks of the targets that the
 # command does not measure; every step runs, and any failure fails the whole
-SIGNOFF_CHECKS = scan-sim xcheck clock-report hold-report loop-report check-floorplan-final config-shadow-proof
+SIGNOFF_CHECKS = scan-sim xcheck clock-report hold-report loop-report check-floorplan-final config-shadow-proof \
+	regs-clear-check
 
 signoff: final
 	@mkdir -p build/signoff; failed=""; \
@@ -109,6 +111,22 @@ config-shadow-proof:
 	patch -s -o - rtl/dmc_config_sync.sv tests/cases/config_shadow_bad.patch > $(FORMAL_WORK)/dmc_config_sync_bad.sv
 	cd formal && sby -f -d ../$(FORMAL_WORK)/shadow_prove config_shadow.sby prove
 	cd formal && sby -f -d ../$(FORMAL_WORK)/shadow_bad config_shadow.sby bad
+
+# The six configuration registers have no reset pin; their clear is decided by a flop. The check shows that
+# the fab reset reaches neither their flops nor those flops' inputs through logic alone, and must fail on a
+# copy whose clear select is formed from the fab reset again.
+.PHONY: regs-clear-check
+REGS_CLEAR_CHECK = yosys -p "read_slang $(1) --top dmc_ahb_regs; script scripts/regs_clear_check.ys"
+
+regs-clear-check:
+	mkdir -p $(FORMAL_WORK)
+	patch -s -o - rtl/dmc_ahb_regs.sv tests/cases/regs_clear_bad.patch > $(FORMAL_WORK)/dmc_ahb_regs_bad.sv
+	$(call REGS_CLEAR_CHECK,rtl/dmc_ahb_regs.sv) > $(FORMAL_WORK)/regs_clear.log 2>&1 \
+		|| { grep ERROR $(FORMAL_WORK)/regs_clear.log; echo "regs-clear-check: FAIL"; exit 1; }
+	! $(call REGS_CLEAR_CHECK,$(FORMAL_WORK)/dmc_ahb_regs_bad.sv) > $(FORMAL_WORK)/regs_clear_bad.log 2>&1
+	grep -q 'ERROR: Assertion failed: selection is not empty: @cone w:rst_n %i' $(FORMAL_WORK)/regs_clear_bad.log \
+		|| { echo "regs-clear-check: the bad copy did not fail on the fab reset"; exit 1; }
+	@echo "regs-clear-check: PASS (the fab reset reaches the six registers only through flops; the bad copy fails)"
 
 include flow/flow.mk
 include flow/loop_report.mk

@@ -138,8 +138,8 @@ Rows R1 to R9 came from the first review, rows R10 to R15 from a second reading 
    * - F1
      - ``fab_rst_n`` falls within the setup window of the last fab_clk edge at which the synchronized ctl reset is still in force (both resets legal, not overlapping at the pins). The clear select of CTRL, TIMING0 to TIMING2, INIT and SCRUB is formed from the asynchronously falling ``fab_rst_sync_n``, so each of the 192 flops may take its reset value, keep its old value or go metastable, and no later edge clears the mix. The copy sent after the reset carries it, for example TRFC 128 from a programmed 160 and a reset value of 139.
      - serious
-     - Not made yet: the clear is to be decided in one flop without reset, so that every bit follows one value, which needs a new layout. The comment at those registers in ``rtl/dmc_ahb_regs.sv`` claims that no reset changes their inputs between edges, which this case contradicts.
-     - none yet; open in the README
+     - The clear is decided by ``config_clear``, one flop without reset that takes the fab reset and the synchronized ctl reset together, and the six registers clear on the edge after it. The fab reset reaches their inputs only through that flop and the write-enable flop, so every bit follows one settled value. The comment at the registers says so.
+     - ``make regs-clear-check``, a structural check of the RTL that the fab reset reaches neither those flops nor their inputs through logic alone, which fails on the old select; in the bench, resets_all reads the reset values after overlapping resets and resets_fab the programmed values after a fab reset alone
    * - F2
      - At power-up ``fab_rst_n`` is held low alone and released, and ``ctl_rst_n`` follows alone. No fab_clk edge sees both resets, so the six registers keep their power-up state, and the copy carries it to the ctl side.
      - serious

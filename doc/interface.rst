@@ -170,7 +170,8 @@ Registers
 
 Fields not listed read as 0 and ignore writes.
 A fab reset returns every register to its reset value except CTRL, TIMING0 to TIMING2, INIT and SCRUB.
-These six return to theirs only on fab_clk edges at which the ctl reset, which reaches the fab_clk domain through a two-flop synchronizer, is in force together with the fab reset.
+These six return to theirs only on the fab_clk edge that follows an edge at which the fab reset and the ctl reset, which reaches the fab_clk domain through a two-flop synchronizer, were both in force.
+That decision is taken by one flop, so that on each edge all six registers are cleared or none is, even where the fab reset falls just ahead of an edge.
 Both resets held low together for the minimum length in `Resets`_ ensure this.
 
 ========  ===========  ====  =======================================================================
