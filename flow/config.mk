@@ -58,6 +58,9 @@ export SCAN_CHAINS = ctl 12 fab 3 io 1
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# At the stock step coefficient of 1.05 the read_channel fence diverged at iteration 280 (GPL-0307)
+# after the configuration clear flop was added, at 6 and 8 threads alike; a smaller step converges.
+export MAX_PLACE_STEP_COEF = 1.04
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/check_place_stage.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/place_repair.tcl
 
