@@ -336,6 +336,8 @@ module keady_dmc_tb;
   logic [25:0] pool [POOL];
   longint cas_count = 0;
   longint refresh_count = 0;
+  bit read_seen_before = 0;
+  int consecutive_reads = 0;
   bit ahb_busy = 0;
   logic [31:0] registers [16] = '{default: '0};
 
@@ -564,6 +566,9 @@ module keady_dmc_tb;
                            activate_edge[write_line[2:0]] < fab_reset_first_ctl_edge + 5);
       cas_count++;
     end
+    if (read_seen && read_seen_before)
+      consecutive_reads++;
+    read_seen_before = read_seen;
     if (read_seen) begin
       cas_count++;
       if (scrub_watch) begin
@@ -2631,11 +2636,65 @@ module keady_dmc_tb;
     refresh_rate_at_full_credit(8, "after the fab reset");
   endtask
 
+  // Read data still arriving for reads discarded by a fab reset is dropped, but every read chosen after the reset
+  // must return its own line. A WINDOW of 4 tCK with TRCD 3 lets the first two reads after a PHY update start in
+  // consecutive ctl_clk cycles. Nine reads a round move the pair on by one read, so over eight rounds it takes every
+  // place in a cycle of eight reads.
+  task automatic consecutive_reads_after_fab_reset();
+    logic [25:0] base;
+    logic [31:0] timing0;
+    logic [31:0] timing1;
+    int pairs;
+    base = {16'd360, 7'd0, 3'd0};
+    for (int i = 0; i < 9; i++)
+      write_line_of(base + 26'(i), i % 4, random_line(), 32'hffff_ffff);
+    wait_drained(4000);
+
+    timing0 = registers[TIMING0[5:2]];
+    timing1 = registers[TIMING1[5:2]];
+    phy.begin_change();
+    register_write(TIMING0, {timing0[31:12], 4'd3, timing0[7:0]});
+    register_write(TIMING1, {11'd0, 5'd4, timing1[15:0]});
+    wait_config();
+    phy.end_change();
+
+    pairs = consecutive_reads;
+    for (int round = 0; round < 8; round++) begin
+      int round_pairs;
+      @(posedge fab_clk);
+      #3.3ns;
+      reset_domains(0, 1, 0, 100);
+      settle_after_reset(1, 0);
+      round_pairs = consecutive_reads;
+      fork
+        phy.request_update(100);
+        begin
+          @(posedge ctl_clk);
+          while (!dfi_phyupd_ack)
+            @(posedge ctl_clk);
+          for (int i = 0; i < 9; i++)
+            read_line_of(base + 26'(i), i % 4);
+        end
+      join
+      wait_drained(4000);
+      if (consecutive_reads == round_pairs)
+        fail($sformatf("round %0d after a fab reset: no two RD commands in consecutive ctl_clk cycles", round));
+    end
+    $display("%0d RD commands in the ctl_clk cycle after another RD, over 8 fab resets", consecutive_reads - pairs);
+
+    phy.begin_change();
+    register_write(TIMING0, timing0);
+    register_write(TIMING1, timing1);
+    wait_config();
+    phy.end_change();
+  endtask
+
   task automatic test_resets_fab();
     longint refreshes;
     start_controller(TIMING0_CL8, TIMING1_RESET, TIMING2_REFRESH, SCRUB_RESET, 0);
     wait_initialized();
     fab_reset_keeps_timing();
+    consecutive_reads_after_fab_reset();
 
     // A longer tRCD and a short TREFI for the resets in mid-traffic. CL 7 and CWL 5 take effect only at the next
     // initialization, so the DRAM stays at CL 8 and CWL 6 through every fab reset that follows.
