@@ -57,7 +57,10 @@ export SCAN_CHAINS = ctl 12 fab 3 io 1
 # placement
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# The placer's congestion estimate marks about 30% of its tiles overflowed on placements that route
+# without overflow, so its routability mode only packs cells. Once it raised the target density to
+# 0.935, and the global route then overflowed in 62,902 places. It is left off.
+export GPL_ROUTABILITY_DRIVEN = 0
 # At the stock step coefficient of 1.05 the read_channel fence diverged at iteration 280 (GPL-0307)
 # after the configuration clear flop was added, at 6 and 8 threads alike; a smaller step converges.
 export MAX_PLACE_STEP_COEF = 1.04
