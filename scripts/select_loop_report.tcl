@@ -83,18 +83,17 @@ if { $slack < 0.0 } {
 set listed [dict create]
 foreach path $paths {
   foreach point [get_property $path points] {
-    set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    if { [llength $cell] == 0 } {
-      continue
+    # A port's point gives every cell on the port's net, such as an input buffer and an antenna diode.
+    foreach cell [get_cells -quiet -of_objects [get_property $point pin]] {
+      set name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if { ![string match hold* $name] || ![regexp {^sg13g2_(buf|dlygate)} $master] || [dict exists $listed $name] } {
+        continue
+      }
+      dict set listed $name 1
+      puts [format "%-6s hold cell %-20s %-22s %.3f ns to %s" $mode $name $master [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
     }
-    set name [get_full_name $cell]
-    set master [get_property $cell ref_name]
-    if { ![string match hold* $name] || ![regexp {^sg13g2_(buf|dlygate)} $master] || [dict exists $listed $name] } {
-      continue
-    }
-    dict set listed $name 1
-    puts [format "%-6s hold cell %-20s %-22s %.3f ns to %s" $mode $name $master [get_property $path slack] \
-      [get_full_name [get_property $path endpoint]]]
   }
 }
 puts [format "%-6s %d hold cells on the worst loop paths" $mode [dict size $listed]]
