@@ -6,16 +6,17 @@ Registers are on AHB-Lite, and a 148-bit bus in each direction passes through on
 The block is one flat level, `keady_dmc`, in IHP SG13G2, built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 The RTL is revision 1.1: ERR_COUNT is cleared by field and ID reads 0x4B44_0101.
 
-![routed layout](runs/signoff-9.png)
+![routed layout](runs/signoff-10.png)
 
 The specification is in `doc/plan.rst` (structure, sizes and margins), `doc/interface.rst` (ports, registers and behaviour) and `doc/design_review.rst` (review cases and what covers them). The chip team's reference is `doc/integration.rst`, with every figure from signoff-9's database.
 
 ## Status
 
-The design is signed off at the current commit's RTL and flow: in signoff-9 (runs/signoff-9) `make signoff` gave SIGNOFF PASS (30 checks passed, the lock and the planted faults included), and every project check passed in the same run.
-signoff-9 is a clean clone with an empty build folder at the default 6 threads, with the locked limits beside it. Its synthesis, floorplan and placement ran at 1861faf, its tree stage and every later stage at 697f3bf, and `make signoff` at d50f729; the commits after 697f3bf change no input of the flow, which make confirmed by content, and the commits after d50f729 change only records and documents.
-`signoff run --release` on signoff-9's results then gave SIGNOFF PASS with 31 checks passed, the record check among them.
-A review of the repairs after the layout found one defect that sign-off cannot see, a reset race in the kept configuration registers, which is open (see Open, F1).
+The current RTL, with the clear of the kept configuration registers decided in one flop, was laid out in signoff-10 (runs/signoff-10), and it is not signed off yet.
+signoff-10 is a clean clone with an empty build folder at the default 8 threads, with the locked limits beside it. Every flow stage ran once, at 8ad5ed5, and `make signoff` ran at 8ad5ed5 too; the later commits change no input of the flow.
+In that `make signoff` sign-off gave SIGNOFF FAIL: 29 checks passed and the faults check ended 7 of 8 with an error, because the patch of the fab-reset fault still named the old clear select and no longer applied. The patch now changes the clear flop's input (b6ceba6), and sign-off's faults check alone then passed 8 of 8 on it. A second full `signoff run` on the same final database is running; until it gives SIGNOFF PASS the design is not signed off.
+Every project check passed on signoff-10's database: the scan flush, xcheck, clock report, hold buffers, floorplan, shadow proof and regs-clear-check in `make signoff`, and the select-loop report after a fix of its script. That report stopped after printing its slack, at a port whose net carries two cells; the script was mended (e5a0fae), and `make loop-report` and `make loop-report-bad` then passed on the same database.
+signoff-9 (runs/signoff-9), the layout before the clear was moved into a flop, gave SIGNOFF PASS and `signoff run --release` passed on it.
 
 Release 1.1 was made at 14956b1 in release-1.1-2 (runs/release-1.1-2): one `make signoff` from an empty build folder gave SIGNOFF PASS for the frozen design of revision 1.0 (29 passed) and for ECO 1 (31 passed), with every project check passing on both, and `signoff run --release` then gave SIGNOFF PASS on both (30 and 32 passed).
 Release 1.1 is ECO 1 on the routed database of revision 1.0, without the repairs of the read path, the bank timer and the fab reset that the current RTL has.
@@ -23,31 +24,31 @@ Release 1.0 is commit afef839; its project floorplan check failed, so it was not
 
 ## Targets and results
 
-Figures come from signoff-9: sign-off's own, and the project's checks where the row names them. Timing is flat, since the design has one level.
+Figures come from signoff-10: sign-off's own, and the project's checks where the row names them. Timing is flat, since the design has one level.
 
 | target | specification | result |
 |---|---|---|
 | throughput, even mix over four classes and eight banks | at most 3.0 ctl_clk cycles per line | 2.969 |
 | queue head to first DFI command, no contention | at most 5 cycles | 5 |
 | DFI read data to first return-SRAM word, no contention | at most 5 cycles | 4 |
-| bench runs, on RTL and on both netlists from random starts | all pass | 18 of 18 items on RTL (6.9 s for the twelve runs at the bench's own count); gatesim 24 of 24 |
+| bench runs, on RTL and on both netlists from random starts | all pass | 18 of 18 items on RTL; gatesim 24 of 24 |
 | coverage | 90% of lines and branches | 99.82% and 98.94% |
-| mutants | 85% of all, 70% in control logic | 26 of 30, 18 of 20 in control logic |
-| faults planted in the repaired and revised logic | each fails a check | 8 of 8 fail the bench |
-| cells at synthesis | about 30,000 | 46,735 without buffers, delay cells and ties (99,452 with them), a miss of 56%, because the design is register-heavy: its 8,391 flops take 55% of the cell area, more than half of them holding whole lines in the queue heads, the read path and the merge buffer (runs/synth-1) |
-| starting utilization and outline | 52%, about 2.5:1, long side south, frozen outline | 52.33% (cells 749,647 um2, macros 770,133 um2), die 2715.84 x 1099.98 um (2.987 mm2) |
-| setup, slow, typical and fast, both modes | met | +0.239 ns at slow in func (u_queue_head.head_line[6] to u_scheduler.bank_met[51]), +2.144 at typical, +2.682 at fast; shift +15.546 ns at slow |
-| hold, slow, typical and fast, both modes | met | +0.028 ns at fast in func (u_read_path.ret_write_data[5] to an SRAM input; +0.053 ns at a DFI output), +0.108 at slow, +0.081 at typical; shift +0.032 ns at fast |
-| command-select loop in one ctl_clk cycle | met | +0.239 ns at slow (`make loop-report`, on sign-off's parasitics), no hold cell on it |
-| clock insertion and skew per domain, SRAM pins included | 2.7 ns and 0.6 ns | slow, func: ctl_clk 2.429 / 0.457, fab_clk 2.402 / 0.430, io_clk 2.006 / 0.189 ns; shift: scan_clk 2.457 / 0.495 ns (1.613 / 0.342 at typical), from `make clock-report` |
-| clock-pin slew at typical | at most 150 ps | 110.9 ps at worst (sign-off's clocks check) |
-| SRAM clock pins at the register mean | within 0.1 ns (plan, R19) | +0.056 to +0.359 ns from the ctl_clk mean, -0.090 to +0.021 ns from the fab_clk mean, at slow; a miss, listed in `signoff/pending` |
-| slew, capacitance, fanout, port buffers | within limits | none over (worst SRAM input 0.480 ns against 0.595 at slow); every switching port buffered |
-| hold buffers | under 8% of standard-cell area | 1.00% (747 cells), `make hold-report` |
-| static IR drop | under 3% per rail | VDD 0.183%, VSS 0.259%, fed over every TopMetal1 pin shape |
+| mutants | 85% of all, 70% in control logic | 26 of 30, 19 of 20 in control logic |
+| faults planted in the repaired and revised logic | each fails a check | 8 of 8 fail the bench (sign-off's faults check after the fab-reset fault's patch was mended; see Status) |
+| cells at synthesis | about 30,000 | 47,433 without buffers, delay cells and ties (100,749 with them), a miss of 58%, because the design is register-heavy: its 8,392 flops take 55% of the cell area, more than half of them holding whole lines in the queue heads, the read path and the merge buffer (runs/synth-1) |
+| starting utilization and outline | 52%, about 2.5:1, long side south, frozen outline | 52.46% (cells 753,382 um2, macros 770,133 um2), die 2715.84 x 1099.98 um (2.987 mm2) |
+| setup, slow, typical and fast, both modes | met | +0.121 ns at slow in func (u_merge_buffer.entry_state[3] to u_scheduler.bank_met[29]), +2.060 at typical, +2.643 at fast; shift +15.128 ns at slow |
+| hold, slow, typical and fast, both modes | met | +0.023 ns at fast in func and shift (u_ahb_regs.ctrl[23] to the scan input of u_config_sync.status_fab[117]; +0.037 ns at a DFI output), +0.149 at slow, +0.116 at typical |
+| command-select loop in one ctl_clk cycle | met | +0.121 ns at slow (`make loop-report`, on sign-off's parasitics), no hold cell on it |
+| clock insertion and skew per domain, SRAM pins included | 2.7 ns and 0.6 ns | slow, func: ctl_clk 2.289 / 0.420, fab_clk 2.244 / 0.384, io_clk 1.904 / 0.095 ns; shift: scan_clk 2.453 / 0.443 ns (1.635 / 0.330 at typical), from `make clock-report` |
+| clock-pin slew at typical | at most 150 ps | 86.9 ps at worst (sign-off's clocks check) |
+| SRAM clock pins at the register mean | within 0.1 ns (plan, R19) | +0.055 to +0.315 ns from the ctl_clk mean, -0.058 to +0.131 ns from the fab_clk mean, at slow; a miss, listed in `signoff/pending` |
+| slew, capacitance, fanout, port buffers | within limits | none over (worst SRAM input 0.512 ns against 0.595 at slow); every switching port buffered |
+| hold buffers | under 8% of standard-cell area | 1.00% (754 cells), `make hold-report` |
+| static IR drop | under 3% per rail | VDD 0.227%, VSS 0.283%, fed over every TopMetal1 pin shape |
 | routing, DRC, LVS | clean | no router violation, no open or short; drc (862 rules) and lvs pass (the SRAMs as black boxes, density not checked by sign-off) |
 | antennas | none | none |
-| scan | 16 chains flushed on the final netlist | 16 of 16, 8,391 flops (`make scan-sim`) |
+| scan | 16 chains flushed on the final netlist | 16 of 16, 8,392 flops (`make scan-sim`) |
 | no control output unknown after reset | none | none (`make xcheck`) |
 | configuration shadow never loaded while fab_rst_n is low | proof | proved by k-induction, and the proof fails on the decoded enable (`make config-shadow-proof`) |
 | equivalence | final netlist equal to the RTL's synthesis | equiv and rtl pass |
@@ -57,30 +58,31 @@ Figures come from signoff-9: sign-off's own, and the project's checks where the 
 
 Closed:
 
-- The specification, the interface document and the integration notes, whose figures all come from signoff-9's final database and its sign-off; the interface gives the repaired behaviour of the read path, the bank timer and the fab reset, the lowest value of each timing field, the flow-control figures, and the other statements that were false or missing.
+- The specification, the interface document and the integration notes; the notes still give signoff-9's figures (see Open); the interface gives the repaired behaviour of the read path, the bank timer and the fab reset, the lowest value of each timing field, the flow-control figures, and the other statements that were false or missing.
 - Two Murphi models of request ordering across classes, the merge buffer and scrub (`make model`, outside CI), each shown to fail on planted faults (`make model-faults`).
 - The whole RTL at full size, one module per file, with the eight SRAMs, clock gates, clock muxes and synchronizers behind wrappers, and revision 1.1's register rule.
 - Read data with a PHY read latency from 4 to 16 phases, different for each read: the read path keeps a burst that starts in the cycle that ends the previous one, and the scheduler credits the two decoded-line slots from the latest arrival against the earliest. The streams run checks 40 reads at latencies alternating 16 and 10 phases and random latencies from 4 to 16.
 - The bank timer and the command and data timing use the CL, CWL and write recovery written into MR0 and MR2 at initialization, with TWR rounded up to its code (regs and refresh runs at TWR 9 and 11; later CL and CWL writes in resets_fab).
 - A fab reset alone keeps CTRL, TIMING0 to TIMING2, INIT and SCRUB, and the copy sent after it carries them (resets_fab, at CL 8 with TREFI 2080 and TRFC 160).
+- Those six registers are cleared only on the edge after a fab_clk edge at which both resets are seen, a decision taken by one flop without reset (*Keady-DMC design review*, F1), so a fab reset falling just ahead of an edge clears all of them or none. `make regs-clear-check` shows in the RTL that the fab reset reaches their flops only through flops, and fails on the old select.
 - The configuration shadow is loaded by a flop of its own that a fab reset holds at 0, and the ctl side applies no copy while it sees the fab reset: `make config-shadow-proof` proves that no fab_clk edge with fab_rst_n low loads the shadow, and fails on the decoded enable. The status snapshot has the same load enable and a three-flop acknowledge.
-- Each repair reverted, and each case of the ERR_COUNT rule, is a `[[fault]]` of `signoff/keady_dmc.toml` that must fail the bench; each was seen to fail it, and every run passes on the repaired RTL in 6.9 s. The unrepaired RTL fails streams, regs, refresh and resets_fab.
+- Each repair reverted, and each case of the ERR_COUNT rule, is a `[[fault]]` of `signoff/keady_dmc.toml` that must fail the bench; each was seen to fail it, and every run passes on the repaired RTL. The unrepaired RTL fails streams, regs, refresh and resets_fab.
 - The func SDC's comment on the reset bounds says that they reach only the two synchronizer flops of each reset.
-- The flow takes rebuffer chains out after every repair with the trees built and at global route, and balances early sinks to at most 0.4 ns after each clock's mean (runs/signoff-9).
-- The current design, signed off in signoff-9, and release 1.1 (runs/release-1.1-2).
-- CI (`bash .ci/run`): sign-off's lock, design, bench, coverage and mutants checks beside the flow through placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; sign-off's early checks on the placed database; sign-off's structure, size and crossings checks on the placed netlist; the floorplan check; and the placed slack of each clock and of the select loop against 5% of the period. CI passed at 0165350 in a clean clone with an empty HOME: 6 passed, none listed, in 21.3 min, with sign-off's release run of signoff-9 on the machine; the later commits change only records and documents.
+- Reads whose windows start in consecutive ctl_clk cycles after a fab reset alone each return their own line (resets_fab, WINDOW 4 and TRCD 3 over eight fab resets), which also catches the mutant that kept a read tag's discard bit after a new tag.
+- The flow takes rebuffer chains out after every repair, at placement, with the trees built and at global route, with one procedure (`flow/rebuffer_chains.tcl`), and balances early sinks to at most 0.4 ns after each clock's mean (runs/signoff-9). Global placement runs at a step coefficient of 1.04 and without its routability mode (runs/signoff-10).
+- The layout of the current design in signoff-10, and release 1.1 (runs/release-1.1-2).
+- CI (`bash .ci/run`): sign-off's lock, design, bench, coverage and mutants checks beside the flow through placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; sign-off's early checks on the placed database; sign-off's structure, size and crossings checks on the placed netlist; the floorplan check; and the placed slack of each clock and of the select loop against 5% of the period. CI passed at 8ad5ed5 in a clean clone with an empty HOME: 6 passed, none listed, in 19.9 min; the later commits change a project check's script, a fault patch, records and documents.
 
 Open:
 
-- A defect found by the review of the repairs after signoff-9 (*Keady-DMC design review*, F1): a fab reset that falls at the last fab_clk edge at which the synchronized ctl reset is still in force can leave CTRL, TIMING0 to TIMING2, INIT and SCRUB with a bit-by-bit mix of old and reset values, because their clear select is formed from the asynchronously falling fab reset. The mend (the clear decided in one flop) changes the RTL and needs a new layout; signoff-9 does not have it. Sign-off's checks do not see this case, since it needs gate-level timing at one edge.
+- Sign-off of signoff-10: its `make signoff` failed on the faults check for the reason given in Status, and the full sign-off run on the mended patch has not ended. The integration notes and the hand-off views still come from signoff-9's database and are to be measured again on signoff-10's, and `signoff run --release` has not been run on it.
 - At power-up both resets must be held low together (F2); the interface now requires it.
-- The size target of about 30,000 cells is missed by 56% (see Targets and results).
+- The size target of about 30,000 cells is missed by 58% (see Targets and results).
 - The SRAM clock pins land up to 0.359 ns after the register mean of ctl_clk, against the plan's 0.1 ns (R19, `signoff/pending`). Skew and hold with these pins included are met.
 - Clock nets are routed on the default rule (`signoff/pending`).
-- Mutant survivors of the current draw: an inverted SRAM write clock, which no zero-delay simulation can see; the configuration request synchronizer without reset, which a reset of the minimum length flushes; init_done stuck at 1 in refresh_due, which is equivalent since the refresh credit stays 0 before initialization; and config_start inverted in the CONFIG_BUSY term, which the other terms of CONFIG_BUSY cover except when a ctl reset meets a write in one cycle.
-- The scheduler's comment on the return ring says three lines stay spare, but at most 62 reads are started ahead of the read data channel, so two are. Mending the comment changes the RTL's content and so the layout, and it waits for the next RTL change.
-- The rebuffer-chain procedure stands twice, in `flow/place_repair.tcl` and `flow/rebuffer_chains.tcl`: moving placement onto the shared file would change the placement stage's inputs and so the layout of signoff-9.
-- Weaknesses: hold at fast has 0.028 ns of margin at an SRAM input and 0.032 ns on a scan path; the ECO stage has no rebuffer-chain removal; late tree leaves beyond a clock's reference are left to the ECO stage; detailed routing is not repeatable to the via between builds at different commits; the loop scripts count every path into a scheduler register as the loop.
+- Mutant survivors of the current draw: an inverted SRAM write clock, which no zero-delay simulation can see; the configuration request synchronizer without reset, which a reset of the minimum length flushes; init_done stuck at 1 in refresh_due, which is equivalent since the refresh credit stays 0 before initialization; and config_start inverted in the CONFIG_BUSY term, which the other terms of CONFIG_BUSY cover except when a ctl reset meets a write in one cycle. In the control draw, one mutant survives: `!config_valid` stuck at 0 in the apply condition of the configuration copy. It is equivalent by reasoning, not by proof, because config_valid is 0 only from a ctl reset to the first copy, and until then initialization has not run, so the scheduler is idle and its apply condition is already 1.
+- `make regs-clear-check` reads the RTL. The final netlist is held equal to the RTL by sign-off's equivalence check, which compares function, not structure.
+- Weaknesses: hold at fast has 0.023 ns of margin on a scan path (in func and shift) and 0.037 ns at a DFI output; the clock tree's worst pin slew is 0.464 ns at slow, at the input of one split buffer at the end of a long trunk (`make clock-report`); the ECO stage has no rebuffer-chain removal; late tree leaves beyond a clock's reference are left to the ECO stage; detailed routing is not repeatable to the via between builds at different commits; the loop scripts count every path into a scheduler register as the loop.
 
 ## Use
 
@@ -105,6 +107,7 @@ The tools are those of the machine image: `signoff`, OpenROAD and ORFS (`$FLOW_H
 | `make hold-report`, `make hold-report-bad` | hold-buffer area by clock pair and mode, and the same with delay cells added to 10% |
 | `make loop-report`, `make loop-report-bad` | setup slack of the command-select loop on the routed database at the slow corner in both modes, with the hold cells on its paths, and the same with delay cells added to the loop |
 | `make config-shadow-proof` | k-induction proof that no fab_clk edge with fab_rst_n low loads the configuration shadow, and its bad case with the load enable decoded from the copy state |
+| `make regs-clear-check` | structural check of the RTL that the fab reset reaches CTRL, TIMING0 to TIMING2, INIT and SCRUB only through flops, and its bad case with the clear select formed from the fab reset |
 | `make check-floorplan-final` | the floorplan check on the final database |
 | `make handoff`, `make handoff-bad` | the views for the chip in `build/handoff` from the final database (GDS, LEF, Liberty per corner and mode, netlists, SPEF, SDC), each read back, and the read-back of a damaged copy |
 | `make select-equivalence` | the k-induction proof that the flag-based select loop equals the scheduler of b39f5e0 with the same slot and mode-register repairs, and its bad case |
