@@ -122,7 +122,7 @@ Sign-off
 The fault ``regs_fab_reset_bad`` still patched the clear select that the RTL no longer has, so its patch did not apply.
 It now makes the clear flop follow the fab reset alone (b6ceba6), and sign-off's faults check alone then passed 8 of 8 on the RTL, this fault failing resets_fab (registers read their reset values 200 fab_clk cycles after a fab reset alone).
 Every other check passed, the mutants check at 26 of 30 over all modules and 19 of 20 in control logic.
-A second full sign-off run on the same final database was started after that commit.
+A second full sign-off run on the same final database was started after that commit and had not ended when this record was written.
 
 =================================  ===========================  ==================================
 figure                             signoff-9                    signoff-10

@@ -14,7 +14,7 @@ The specification is in `doc/plan.rst` (structure, sizes and margins), `doc/inte
 
 The current RTL, with the clear of the kept configuration registers decided in one flop, was laid out in signoff-10 (runs/signoff-10), and it is not signed off yet.
 signoff-10 is a clean clone with an empty build folder at the default 8 threads, with the locked limits beside it. Every flow stage ran once, at 8ad5ed5, and `make signoff` ran at 8ad5ed5 too; the later commits change no input of the flow.
-In that `make signoff` sign-off gave SIGNOFF FAIL: 29 checks passed and the faults check ended 7 of 8 with an error, because the patch of the fab-reset fault still named the old clear select and no longer applied. The patch now changes the clear flop's input (b6ceba6), and sign-off's faults check alone then passed 8 of 8 on it. A second full `signoff run` on the same final database is running; until it gives SIGNOFF PASS the design is not signed off.
+In that `make signoff` sign-off gave SIGNOFF FAIL: 29 checks passed and the faults check ended 7 of 8 with an error, because the patch of the fab-reset fault still named the old clear select and no longer applied. The patch now changes the clear flop's input (b6ceba6), and sign-off's faults check alone then passed 8 of 8 on it. A second full `signoff run` on the same final database was started after that commit and had not ended when the records were committed, so the design is not signed off until a full run gives SIGNOFF PASS.
 Every project check passed on signoff-10's database: the scan flush, xcheck, clock report, hold buffers, floorplan, shadow proof and regs-clear-check in `make signoff`, and the select-loop report after a fix of its script. That report stopped after printing its slack, at a port whose net carries two cells; the script was mended (e5a0fae), and `make loop-report` and `make loop-report-bad` then passed on the same database.
 signoff-9 (runs/signoff-9), the layout before the clear was moved into a flop, gave SIGNOFF PASS and `signoff run --release` passed on it.
 
@@ -75,7 +75,7 @@ Closed:
 
 Open:
 
-- Sign-off of signoff-10: its `make signoff` failed on the faults check for the reason given in Status, and the full sign-off run on the mended patch has not ended. The integration notes and the hand-off views still come from signoff-9's database and are to be measured again on signoff-10's, and `signoff run --release` has not been run on it.
+- Sign-off of signoff-10: its `make signoff` failed on the faults check for the reason given in Status, and no full sign-off run on the mended patch has ended yet (`make signoff-run` on the final database, about 72 min). The integration notes and the hand-off views still come from signoff-9's database and are to be measured again on signoff-10's, and `signoff run --release` has not been run on it.
 - At power-up both resets must be held low together (F2); the interface now requires it.
 - The size target of about 30,000 cells is missed by 58% (see Targets and results).
 - The SRAM clock pins land up to 0.359 ns after the register mean of ctl_clk, against the plan's 0.1 ns (R19, `signoff/pending`). Skew and hold with these pins included are met.
