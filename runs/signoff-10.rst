@@ -155,4 +155,5 @@ Worst paths from sign-off's timing:
 - hold at fast in func and shift: ``u_ahb_regs.ctrl[23]`` to the scan input of ``u_config_sync.status_fab[117]`` (+0.023 ns), and at a DFI output ``dfi_wrdata[292]`` (+0.037 ns).
 
 Setup at slow has 0.118 ns less margin than in signoff-9, hold at fast 5 ps less.
-The integration notes and hand-off views were not yet measured on this database, and ``signoff run --release`` was not run on it.
+``make handoff`` then built every view from the final database and read each back (6 min), and the integration notes were measured on this database and the first sign-off run, whose failed check gives none of their figures.
+``signoff run --release`` was not run on it.

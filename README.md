@@ -8,7 +8,7 @@ The RTL is revision 1.1: ERR_COUNT is cleared by field and ID reads 0x4B44_0101.
 
 ![routed layout](runs/signoff-10.png)
 
-The specification is in `doc/plan.rst` (structure, sizes and margins), `doc/interface.rst` (ports, registers and behaviour) and `doc/design_review.rst` (review cases and what covers them). The chip team's reference is `doc/integration.rst`, with every figure from signoff-9's database.
+The specification is in `doc/plan.rst` (structure, sizes and margins), `doc/interface.rst` (ports, registers and behaviour) and `doc/design_review.rst` (review cases and what covers them). The chip team's reference is `doc/integration.rst`, with every figure from signoff-10's database.
 
 ## Status
 
@@ -52,13 +52,13 @@ Figures come from signoff-10: sign-off's own, and the project's checks where the
 | no control output unknown after reset | none | none (`make xcheck`) |
 | configuration shadow never loaded while fab_rst_n is low | proof | proved by k-induction, and the proof fails on the decoded enable (`make config-shadow-proof`) |
 | equivalence | final netlist equal to the RTL's synthesis | equiv and rtl pass |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all read back (`make handoff` from signoff-9's final database, about 5 min): GDS of 2715.84 x 1099.98 um with the eight SRAM layouts, LEF with 1,720 signal pins (Metal2 1,126, Metal3 594) and TopMetal1 supply pins (VDD 105, VSS 108), six Liberty models, each written in a session of its own (func 2,424 arcs, shift 2,468; mean clock to output at slow, typical and fast 2.999, 1.926 and 1.319 ns in func), netlists with and without supplies (73,951 instances), SPEF at three corners (74,497 nets annotated), SDC of both modes |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all read back (`make handoff` from signoff-10's final database, about 6 min): GDS of 2715.84 x 1099.98 um with the eight SRAM layouts, LEF with 1,720 signal pins (Metal2 1,126, Metal3 594) and TopMetal1 supply pins (VDD 105, VSS 108), six Liberty models, each written in a session of its own (func 2,424 arcs, shift 2,468; mean clock to output at slow, typical and fast 2.876, 1.856 and 1.275 ns in func), netlists with and without supplies (74,482 instances), SPEF at three corners (75,071 nets annotated), SDC of both modes |
 
 ## Closed and open
 
 Closed:
 
-- The specification, the interface document and the integration notes; the notes still give signoff-9's figures (see Open); the interface gives the repaired behaviour of the read path, the bank timer and the fab reset, the lowest value of each timing field, the flow-control figures, and the other statements that were false or missing.
+- The specification, the interface document and the integration notes, whose figures all come from signoff-10's final database, its first sign-off run and the project's checks on that database; the interface gives the repaired behaviour of the read path, the bank timer and the fab reset, the lowest value of each timing field, the flow-control figures, and the other statements that were false or missing.
 - Two Murphi models of request ordering across classes, the merge buffer and scrub (`make model`, outside CI), each shown to fail on planted faults (`make model-faults`).
 - The whole RTL at full size, one module per file, with the eight SRAMs, clock gates, clock muxes and synchronizers behind wrappers, and revision 1.1's register rule.
 - Read data with a PHY read latency from 4 to 16 phases, different for each read: the read path keeps a burst that starts in the cycle that ends the previous one, and the scheduler credits the two decoded-line slots from the latest arrival against the earliest. The streams run checks 40 reads at latencies alternating 16 and 10 phases and random latencies from 4 to 16.
@@ -75,7 +75,7 @@ Closed:
 
 Open:
 
-- Sign-off of signoff-10: its `make signoff` failed on the faults check for the reason given in Status, and no full sign-off run on the mended patch has ended yet (`make signoff-run` on the final database, about 72 min). The integration notes and the hand-off views still come from signoff-9's database and are to be measured again on signoff-10's, and `signoff run --release` has not been run on it.
+- Sign-off of signoff-10: its `make signoff` failed on the faults check for the reason given in Status, and no full sign-off run on the mended patch has ended yet (`make signoff-run` on the final database, about 72 min). `signoff run --release` has not been run on it.
 - At power-up both resets must be held low together (F2); the interface now requires it.
 - The size target of about 30,000 cells is missed by 58% (see Targets and results).
 - The SRAM clock pins land up to 0.359 ns after the register mean of ctl_clk, against the plan's 0.1 ns (R19, `signoff/pending`). Skew and hold with these pins included are met.
