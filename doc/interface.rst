@@ -232,6 +232,9 @@ A count that the write does not clear runs on unchanged, errors of that edge inc
 A read that directly follows the write on the bus returns the counts as that edge left them.
 Clearing a count changes neither ERR_ADDR nor INT_STATUS, and the interrupts are not affected.
 
+A fab reset clears both counts, and they count again from the third or fourth rising edge of ctl_clk after fab_rst_n falls.
+Errors found while fab_rst_n is low are therefore counted from that edge on, and each sets its INT_STATUS bit once the reset ends.
+
 In revision 1.0 any write to ERR_COUNT cleared both counts, whatever its size, so software can tell the two revisions apart only by ID.
 
 Configuration copy
@@ -248,7 +251,8 @@ While the ctl side sees a fab reset, it takes no copy and keeps the one that it 
 
 The status registers (STATUS, SCRUB_ADDR, ERR_ADDR and the error counts) are snapshots of ctl_clk state, renewed about every 16 fab_clk cycles.
 STATUS apart from CONFIG_BUSY, SCRUB_ADDR and ERR_ADDR read 0 from a fab reset until their first renewal.
-After a ctl reset they show the ctl side's state from their first renewal, so ERR_ADDR reads 0 until an uncorrectable error is logged, while the error counts keep their values.
+After a ctl reset they show the ctl side's state from their first renewal, so ERR_ADDR reads 0 until an uncorrectable error is logged, while the error counts keep their values and count on.
+Errors found after the last renewal before a ctl reset are not counted.
 
 Interrupts
 ~~~~~~~~~~

@@ -69,7 +69,6 @@ module dmc_ahb_regs (
   logic [15:0] base_corrected;
   logic [15:0] base_uncorrectable;
   logic        init_done_seen;
-  logic        status_primed;
 
   // address phase
   logic       address_phase;
@@ -124,9 +123,9 @@ module dmc_ahb_regs (
 
   assign delta_corrected     = status_fab[111:96] - base_corrected;
   assign delta_uncorrectable = status_fab[127:112] - base_uncorrectable;
-  assign event_corrected     = status_update & status_primed & (delta_corrected != 16'd0);
-  assign event_uncorrectable = status_update & status_primed & (delta_uncorrectable != 16'd0);
-  assign event_init_done     = status_update & status_primed & status_fab[0] & !init_done_seen;
+  assign event_corrected     = status_update & (delta_corrected != 16'd0);
+  assign event_uncorrectable = status_update & (delta_uncorrectable != 16'd0);
+  assign event_init_done     = status_update & status_fab[0] & !status_fab[7] & !init_done_seen;
 
   // register next state, also read so that a read right after a write sees the write
   logic        write_config;
@@ -182,7 +181,7 @@ module dmc_ahb_regs (
     end
     sum_corrected     = {1'b0, count_corrected_next} + {1'b0, delta_corrected};
     sum_uncorrectable = {1'b0, count_uncorrectable_next} + {1'b0, delta_uncorrectable};
-    if (status_update && status_primed) begin
+    if (status_update) begin
       count_corrected_next     = sum_corrected[16] ? 16'hFFFF : sum_corrected[15:0];
       count_uncorrectable_next = sum_uncorrectable[16] ? 16'hFFFF : sum_uncorrectable[15:0];
     end
@@ -231,7 +230,6 @@ module dmc_ahb_regs (
       base_corrected      <= '0;
       base_uncorrectable  <= '0;
       init_done_seen      <= 1'b0;
-      status_primed       <= 1'b0;
       config_write        <= 1'b0;
       fab_irq             <= 1'b0;
     end else begin
@@ -253,12 +251,11 @@ module dmc_ahb_regs (
       config_write        <= write_config;
       fab_irq             <= |(int_status_next & int_enable_next);
 
-      // the first snapshot after reset is a base, not a set of events
+      // status events
       if (status_update) begin
         base_corrected     <= status_fab[111:96];
         base_uncorrectable <= status_fab[127:112];
         init_done_seen     <= status_fab[0];
-        status_primed      <= 1'b1;
       end
     end
   end

@@ -133,11 +133,12 @@ module dmc_config_sync (
   logic [3:0]  status_timer;
   logic        status_arrived;
   logic        count_capture;
-  logic        count_rebase;
   logic [15:0] corrected_raw;
   logic [15:0] uncorrectable_raw;
   logic [15:0] corrected_offset;
   logic [15:0] uncorrectable_offset;
+  logic [15:0] corrected_next;
+  logic [15:0] uncorrectable_next;
 
   dmc_sync u_status_request_sync (
     .clk      (ctl_clk),
@@ -157,8 +158,12 @@ module dmc_config_sync (
 
   assign status_arrived = status_waiting & (status_acknowledge_fab == status_request);
 
-  // the ctl event counts restart at 0 after a ctl reset, so the first snapshot after a
-  // link restart only rebases them and status_fab counts run on without a jump
+  // The ctl counts restart at 0 with a ctl reset and with the ctl side's view of a fab reset, and
+  // both hold the link. The offset follows status_fab while the link is held, so that the counts run on
+  // from their value at the reset and every error counted after the restart is added.
+  assign corrected_next     = count_capture ? corrected_raw + corrected_offset : status_fab[111:96];
+  assign uncorrectable_next = count_capture ? uncorrectable_raw + uncorrectable_offset : status_fab[127:112];
+
   always_ff @(posedge fab_clk or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
       status_request       <= 1'b0;
@@ -167,7 +172,6 @@ module dmc_config_sync (
       status_fab           <= '0;
       status_update        <= 1'b0;
       count_capture        <= 1'b0;
-      count_rebase         <= 1'b1;
       corrected_raw        <= '0;
       uncorrectable_raw    <= '0;
       corrected_offset     <= '0;
@@ -192,20 +196,12 @@ module dmc_config_sync (
       end
 
       // counts
-      status_update <= count_capture;
-      if (count_capture) begin
-        if (count_rebase) begin
-          corrected_offset     <= status_fab[111:96] - corrected_raw;
-          uncorrectable_offset <= status_fab[127:112] - uncorrectable_raw;
-        end else begin
-          status_fab[111:96]  <= corrected_raw + corrected_offset;
-          status_fab[127:112] <= uncorrectable_raw + uncorrectable_offset;
-        end
-      end
+      status_update       <= count_capture;
+      status_fab[111:96]  <= corrected_next;
+      status_fab[127:112] <= uncorrectable_next;
       if (fab_link_hold) begin
-        count_rebase <= 1'b1;
-      end else if (count_capture) begin
-        count_rebase <= 1'b0;
+        corrected_offset     <= corrected_next;
+        uncorrectable_offset <= uncorrectable_next;
       end
     end
   end

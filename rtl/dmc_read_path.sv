@@ -2,6 +2,7 @@ module dmc_read_path (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             link_clear,
+  input  logic             count_restart,
 
   input  logic [319:0]     dfi_rddata,
   input  logic [3:0]       dfi_rddata_valid,
@@ -224,18 +225,21 @@ module dmc_read_path (
   end
 
   // error counts, one per line
+  // A fab reset restarts the counts at once, errors of that edge included, because the fab side clears
+  // its own counts with the reset and adds every count that it captures afterwards.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       corrected_count     <= 16'd0;
       uncorrectable_count <= 16'd0;
       error_line          <= 26'd0;
       error_source        <= 2'd0;
-    end else if (event_uncorrectable) begin
-      uncorrectable_count <= uncorrectable_count + 16'd1;
-      error_line          <= event_line;
-      error_source        <= event_source;
-    end else if (event_corrected) begin
-      corrected_count <= corrected_count + 16'd1;
+    end else begin
+      corrected_count     <= (count_restart ? 16'd0 : corrected_count) + 16'(event_corrected);
+      uncorrectable_count <= (count_restart ? 16'd0 : uncorrectable_count) + 16'(event_uncorrectable);
+      if (event_uncorrectable) begin
+        error_line   <= event_line;
+        error_source <= event_source;
+      end
     end
   end
 

@@ -134,6 +134,8 @@ module keady_dmc #(
   logic fab_active_ctl;
   logic ctl_link_hold;
   logic ctl_link_clear;
+  logic count_restart;
+  logic init_done_before_hold;
 
   dmc_sync u_ctl_reset_to_fab (
     .clk      (fab_clk_int),
@@ -168,6 +170,8 @@ module keady_dmc #(
       ctl_link_clear <= ctl_link_hold;
     end
   end
+
+  assign count_restart = ctl_link_hold & !ctl_link_clear;
 
   // The registers that the ctl copy is made from are cleared only when both domains are in reset, so
   // this synchronizer has no reset of its own: a fab reset must not hide the ctl reset from them.
@@ -687,6 +691,7 @@ module keady_dmc #(
     .clk                 (ctl_clk_int),
     .rst_n               (ctl_rst_sync_n),
     .link_clear          (ctl_link_clear),
+    .count_restart       (count_restart),
     .dfi_rddata          (dfi_rddata),
     .dfi_rddata_valid    (dfi_rddata_valid),
     .window_valid        (window_valid),
@@ -752,8 +757,18 @@ module keady_dmc #(
   );
 
   // status snapshot for the registers
+  // init_done_before_hold tells the fab side whether initialization had ended when the ctl side saw
+  // the last fab reset, so that INIT_DONE is raised only for an initialization that ends after it.
+  always_ff @(posedge ctl_clk_int or negedge ctl_rst_sync_n) begin
+    if (!ctl_rst_sync_n) begin
+      init_done_before_hold <= 1'b0;
+    end else if (count_restart) begin
+      init_done_before_hold <= init_done;
+    end
+  end
+
   assign status_ctl = {uncorrectable_count, corrected_count, 4'd0, error_source, error_line,
-                       6'd0, scrub_line, 25'd0, dfi_phyupd_ack, refresh_credit, init_done};
+                       6'd0, scrub_line, 24'd0, init_done_before_hold, dfi_phyupd_ack, refresh_credit, init_done};
 
   // I/O pass-through
   dmc_io_pass u_io_pass (

@@ -13,8 +13,8 @@ gds = "build/flow/results/ihp-sg13g2/keady_dmc/base/6_final.gds"
 
 
 # Deliberate bugs that the bench must catch. The mutant draw seldom lands in these few lines, so each
-# repair of the read path, the bank timer, the mode register timing and the fab reset, and each case of
-# the ERR_COUNT rule, has a fault of its own.
+# repair of the read path, the bank timer, the mode register timing, the fab reset and the error counts
+# after a fab reset, and each case of the ERR_COUNT rule, has a fault of its own.
 [[fault]]
 patch = "tests/cases/read_path_start_bad.patch"
 fails = "bench"
@@ -33,6 +33,14 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/regs_fab_reset_bad.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/err_count_fab_reset_base_bad.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/err_count_fab_reset_rebase_bad.patch"
 fails = "bench"
 
 [[fault]]
