@@ -205,10 +205,14 @@ CL                     5 to 11, the latencies that MR0 codes with A2 at 0
 CWL                    5 to 12, the latencies that MR2 codes
 TRTP, TWTR, TRRD       4 or more, the DDR3 minimum
 TRFC                   8 or more
-TREFI                  more than TRFC, because every REF takes TRFC
+TREFI                  at least B + max(WINDOW, TRFC) + 4, with B as given below
 =====================  ===================================================================
 
 TWR and the other fields take any value, and TRCD 0 acts as 1.
+A REF that falls due can wait B DRAM clocks for the bank of the window before it, the largest of WINDOW, max(TRCD + CWL + 4 + WR, TRAS) + TRP after a write and 3 + max(TRCD + TRTP, TRAS) + TRP after a read, with WR the write recovery in MR0.
+Every ACT then waits TRFC after the REF, and the due REF is seen up to one ctl_clk cycle late.
+Below the lowest TREFI a REF can therefore be held back past its interval, or an interval leaves no window for requests.
+At the defaults B is 32 and the lowest TREFI is 175.
 
 Error counts
 ~~~~~~~~~~~~
@@ -447,7 +451,7 @@ reset alone               effect
 
 No port accepts a transfer while its own domain's logic is in reset, or from the edges given above for the other domain's reset.
 After a reset ends, the fabric port accepts again once both domains have left reset and the link has been cleared, at most 8 fab_clk cycles after the later release.
-The register port takes every transfer whose address phase ends on the third rising edge of fab_clk after fab_rst_n rises, or later, and a ctl reset alone does not stop it.
+The register port takes every transfer whose address phase ends on the fourth rising edge of fab_clk after fab_rst_n rises, or later, and a ctl reset alone does not stop it.
 The first request after that point is served normally.
 
 Each reset must be held low for at least 100 ns, which covers the synchronizer and the two clearing edges of the other domain at its slowest clock.

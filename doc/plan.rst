@@ -185,8 +185,8 @@ read data to write data on the bus         at least 7    no overlap
 
 A bank is therefore free again after three windows, and a stream of lines over eight banks never waits for a bank.
 A window of 12 would give exactly one line per three cycles before refresh, so it cannot meet the throughput target.
-With L = 11 a full stream gives one line per 2.75 ctl_clk cycles.
-A REF costs its own window, up to two windows for the last banks to precharge and tRFC (139, about 12.6 windows), about 15 windows in every 378 (tREFI / L), so the stream becomes one line per 2.75 x 378 / 363 = 2.86 cycles.
+With L = 11 a stream that alternates reads and writes gives one line per 2.75 ctl_clk cycles, and reads alone give one per 3.
+A REF costs its own window, up to two windows for the last banks to precharge and tRFC (139, about 12.6 windows), about 15 windows in every 378 (tREFI / L), so the alternating stream becomes one line per 2.75 x 378 / 363 = 2.86 cycles.
 
 Windows run back to back while work is eligible.
 With no work the sequencer waits, and a window starts in the first phase after work appears, so commands land on any of the four DFI phases and the write data is placed by a phase shifter.
@@ -483,13 +483,15 @@ Revision 1.1
 Revision 1.1 changes two registers: a write to ERR_COUNT clears only the counts whose bytes it writes, and ID reads 0x4B44_0101, as *Keady-DMC interface*, section Error counts, gives.
 The change is part of the RTL, and the design is built from it by the flow like every other part.
 
-Release 1.1 was first built as ECO 1 on the routed database of revision 1.0, with the change as patches in ``eco/`` and a stage that added 7 cells and routed 20 nets with every other wire held.
+Release 1.1 is ECO 1 on the routed database of revision 1.0, with the change as patches in ``eco/`` and a stage that added 7 cells and routed 20 nets with every other wire held.
 Its stage, patches and sign-off configuration (``signoff/keady_dmc_eco1.toml``) stay in the repository outside the build and CI, and run at commit 14956b1, where the RTL is that of revision 1.0.
 
-============================================  =============  ==============================================
-release                                       commit         database
-============================================  =============  ==============================================
-1.0                                           afef839        final database of the flow
-1.1, built as ECO 1                           14956b1        flow variant eco1 on the database of 1.0
-1.1 with the read, bank and reset repairs     this RTL       final database of the flow
-============================================  =============  ==============================================
+==============================================================  =============  ==============================================
+release                                                         commit         database
+==============================================================  =============  ==============================================
+1.0                                                             afef839        final database of the flow
+1.1, built as ECO 1                                             14956b1        flow variant eco1 on the database of 1.0
+1.2, revision 1.1 with the read, bank, reset and count repairs  this RTL       final database of the flow
+==============================================================  =============  ==============================================
+
+Release 1.2 keeps the register map of revision 1.1, so its ID also reads 0x4B44_0101.
