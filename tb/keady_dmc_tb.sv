@@ -644,6 +644,73 @@ module keady_dmc_tb;
     probe_stage = 5;
   endtask
 
+  // read lines decoded from the DFI data
+
+  localparam int CLEAN = 0;
+  localparam int CORRECTABLE = 1;
+  localparam int UNCORRECTABLE = 2;
+
+  typedef struct {
+    realtime     command_time;
+    realtime     data_time;
+    logic [25:0] line;
+    int          outcome;
+  } decoded_t;
+
+  bit decode_watch = 0;
+  decoded_t read_commands [$];
+  decoded_t decoded_lines [$];
+  logic [25:0] last_read_line = '0;
+  int burst_phases = 0;
+  int burst_outcome = CLEAN;
+
+  function automatic int beat_outcome(logic [39:0] beat);
+    logic [7:0] syndrome;
+    syndrome = beat[39:32] ^ reference.check_bits(beat[31:0]);
+    if (syndrome == 0)
+      return CLEAN;
+    if ($countones(syndrome) == 1)
+      return CORRECTABLE;
+    for (int i = 0; i < 32; i++)
+      if (reference.column(i) == syndrome)
+        return CORRECTABLE;
+    return UNCORRECTABLE;
+  endfunction
+
+  // the PHY flags a RD one edge after it samples the command
+  always @(posedge ctl_clk) begin
+    if (decode_watch) begin
+      if (read_seen) begin
+        decoded_t command;
+        command.command_time = $realtime - CTL_PERIOD;
+        command.line = read_line;
+        read_commands.push_back(command);
+        last_read_line = read_line;
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (dfi_rddata_valid[p]) begin
+          for (int half = 0; half < 2; half++)
+            if (beat_outcome(dfi_rddata[80 * p + 40 * half +: 40]) > burst_outcome)
+              burst_outcome = beat_outcome(dfi_rddata[80 * p + 40 * half +: 40]);
+          burst_phases++;
+          if (burst_phases == 4) begin
+            decoded_t decoded;
+            if (read_commands.size() == 0)
+              fail("DFI read data with no RD command ahead of it");
+            else begin
+              decoded = read_commands.pop_front();
+              decoded.data_time = $realtime;
+              decoded.outcome = burst_outcome;
+              decoded_lines.push_back(decoded);
+            end
+            burst_phases = 0;
+            burst_outcome = CLEAN;
+          end
+        end
+      end
+    end
+  end
+
   // io pass-through
 
   logic [147:0] io_to_l2_history [2] = '{default: '0};
@@ -2725,6 +2792,7 @@ module keady_dmc_tb;
     stop_traffic();
     wait_drained(20000);
     scrub_across_fab_reset();
+    errors_across_fab_reset();
     clears_after_resets(0, 1);
   endtask
 
@@ -2747,6 +2815,136 @@ module keady_dmc_tb;
       read_line_of(data[30:5] - 26'd2, i);
       wait_drained(4000);
     end
+  endtask
+
+  // status snapshots may lag the error count by this much
+  localparam realtime SNAPSHOT_LAG = 60 * FAB_PERIOD;
+
+  task automatic wait_scrub_read(logic [25:0] line);
+    longint limit;
+    limit = ctl_cycle + 400;
+    while (last_read_line != line && ctl_cycle < limit)
+      @(posedge ctl_clk);
+    if (last_read_line != line)
+      fail($sformatf("no scrub read of line 0x%07h", line));
+  endtask
+
+  // The scrub reads a line every 16 ctl_clk cycles while fab_rst_n falls, and the lines read in the first windows
+  // after the release hold errors, so they are found before the first status renewal. A line read after the
+  // release must be counted and a line whose data came well before the fall must not, while the lines between
+  // and those found too close to the register read may go either way.
+  task automatic errors_across_fab_reset();
+    read_commands.delete();
+    decoded_lines.delete();
+    burst_phases = 0;
+    burst_outcome = CLEAN;
+    decode_watch = 1;
+    register_write(SCRUB, 32'd1);
+    register_write(CTRL, 32'h3);
+    wait_config();
+    while (read_commands.size() == 0 && decoded_lines.size() == 0)
+      @(posedge ctl_clk);
+
+    for (int round = 0; round < 8; round++) begin
+      logic [25:0] first;
+      logic [25:0] next;
+      int offset;
+      longint rise_cycle;
+      realtime fall_time;
+      realtime rise_time;
+      realtime read_time;
+      logic [31:0] counts;
+      logic [31:0] status;
+      int least [2];
+      int most [2];
+
+      // single errors in the next five lines, and the fall 0 to 15 cycles after the fourth is read
+      wait_scrub_read(last_read_line + 26'd1);
+      first = last_read_line + 26'd1;
+      for (int k = 0; k < 5; k++)
+        inject_error(first + 26'(k), (round + k) % 8, 40'h1 << ((7 * k + round) % 40));
+      wait_scrub_read(first + 26'd3);
+      repeat ($urandom_range(0, 15)) @(posedge ctl_clk);
+      #(($urandom_range(1, 6) + 0.3) * 1ns);
+      fall_time = $realtime;
+      reset_domains(0, 1, 0, 100);
+      fab_reset_guard = 0;
+      rise_time = $realtime;
+      rise_cycle = fab_cycle;
+
+      // No scrub is chosen until the link hold ends, so the next line is known here. Odd rounds make it
+      // uncorrectable, and every other even round adds two corrected lines behind it.
+      next = last_read_line + 26'd1;
+      offset = int'(next - first);
+      if (round % 2 == 1) begin
+        if (offset < 5) begin
+          phy.inject(next, (round + offset) % 8, 40'h1 << ((7 * offset + round + 13) % 40));
+          reference.inject(next, (round + offset) % 8, 2);
+        end
+        else
+          inject_error(next, round % 8, 40'h0_0000_0011 << round);
+      end
+      else if (offset >= 5)
+        inject_error(next, round % 8, 40'h1 << (5 * round));
+      if (round % 4 == 2) begin
+        inject_error(next + 26'd1, 3, 40'h80_0000_0000);
+        inject_error(next + 26'd2, 6, 40'h00_0400_0000);
+      end
+
+      repeat (4) @(posedge fab_clk);
+      register_write(INT_ENABLE, 32'h3);
+      rise_cycle += $urandom_range(100, 180);
+      while (fab_cycle < rise_cycle)
+        @(posedge fab_clk);
+      read_time = $realtime;
+      register_read(ERR_COUNT, counts);
+      register_read(INT_STATUS, status);
+
+      // index 0 for corrected, 1 for uncorrectable
+      least = '{0, 0};
+      most = '{0, 0};
+      foreach (decoded_lines[i]) begin
+        int field;
+        if (decoded_lines[i].outcome == CLEAN || decoded_lines[i].data_time < fall_time - 10 * CTL_PERIOD)
+          continue;
+        field = decoded_lines[i].outcome == UNCORRECTABLE;
+        most[field]++;
+        if (decoded_lines[i].command_time > rise_time && decoded_lines[i].data_time < read_time - SNAPSHOT_LAG)
+          least[field]++;
+      end
+      decoded_lines.delete();
+
+      $display("fab reset %0d amid scrub errors: ERR_COUNT 0x%08h (CORRECTED %0d to %0d, UNCORRECTABLE %0d to %0d), INT_STATUS 0x%0h",
+               round, counts, least[0], most[0], least[1], most[1], status);
+      if (least[0] + least[1] == 0)
+        fail($sformatf("fab reset %0d: no error found after fab_rst_n rose, so the counts were not tested", round));
+      for (int field = 0; field < 2; field++) begin
+        int count;
+        bit raised;
+        count = field == 0 ? counts[15:0] : counts[31:16];
+        raised = field == 0 ? status[1] : status[0];
+        if (count < least[field] || count > most[field])
+          fail($sformatf("fab reset %0d: ERR_COUNT.%s reads %0d, expected %0d (found after fab_rst_n rose) to %0d (found from the fall)",
+                         round, field_name(field), count, least[field], most[field]));
+        if (least[field] > 0 && !raised)
+          fail($sformatf("fab reset %0d: INT_STATUS.%s is 0 after %0d errors of its kind found after fab_rst_n rose",
+                         round, field_name(field), least[field]));
+        if (most[field] == 0 && raised)
+          fail($sformatf("fab reset %0d: INT_STATUS.%s is 1 with no error of its kind since the fall", round, field_name(field)));
+      end
+      if (status[2])
+        fail($sformatf("fab reset %0d: INT_STATUS.INIT_DONE is 1 after a fab reset alone", round));
+      if (fab_irq != |status[1:0])
+        fail($sformatf("fab reset %0d: fab_irq is %0d with INT_STATUS 0x%0h and INT_ENABLE 3", round, fab_irq, status));
+      if (least[1] > 0 && most[1] == least[1])
+        expect_register(ERR_ADDR, 32'hffff_ffff, {1'b0, next, 3'b000, 2'd3}, $sformatf("fab reset %0d: uncorrectable scrub line", round));
+    end
+
+    register_write(CTRL, 32'h1);
+    register_write(SCRUB, SCRUB_RESET);
+    register_write(INT_ENABLE, 32'h7);
+    wait_config();
+    decode_watch = 0;
   endtask
 
   task automatic test_resets_all();
