@@ -135,6 +135,11 @@ Worst paths from sign-off's timing:
 - hold at fast in func: ``u_queue_head.line_address[5]`` to ``u_wdata_ram0`` B_ADDR[5] (+0.029 ns), and at a DFI output ``dfi_wrdata[59]`` (+0.045 ns);
 - hold in shift at fast: ``u_fab_return.capture_data[88]`` to the scan input of ``u_fab_return.capture_data[24]`` (+0.081 ns).
 
-``signoff run --release -j 6`` then ran on the same results; its result is in the README.
+``signoff run --release -j 6`` on the same results then passed every release bar in 27 min:
+
+::
+
+    SIGNOFF PASS keady_dmc: 31 passed; not applicable: frozen, rebuilt, levels
+
 ``make handoff`` built every view from the final database and read each back, and the integration notes were measured on this database and this sign-off run.
 CI (``bash .ci/run``) ran at 415ca32 in a clean clone with an empty HOME beside the sign-off run and passed: 6 passed, none listed, in 41.5 min.

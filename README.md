@@ -13,8 +13,8 @@ The specification is in `doc/plan.rst` (structure, sizes and margins), `doc/inte
 ## Status
 
 Release 1.2, the current RTL, is signed off.
-In signoff-11 (runs/signoff-11), `make signoff` in a clean clone with an empty build folder, at the default 8 threads and with the locked limits beside it, built every stage at 04018b9 and ran sign-off and the project's checks at 415ca32. Sign-off gave SIGNOFF PASS with 30 checks passed, and every project check passed. The later commits change no input of the flow or of sign-off, only records and documents.
-`signoff run --release` on the same results had not ended when this README was written, so release 1.2 is signed off but not yet released.
+In signoff-11 (runs/signoff-11), `make signoff` in a clean clone with an empty build folder, at the default 8 threads and with the locked limits beside it, built every stage at 04018b9 and ran sign-off and the project's checks at 415ca32. Sign-off gave SIGNOFF PASS with 30 checks passed, and every project check passed. The later commits change only records, documents and the wording of a pending row.
+`signoff run --release -j 6` on the same results then gave SIGNOFF PASS with 31 checks passed, in 27 min, so release 1.2 is released at 415ca32.
 
 Release 1.1 is ECO 1 on the routed database of revision 1.0, made at 14956b1 (runs/release-1.1-2). Release 1.0 is commit afef839, which was not signed off because its project floorplan check failed.
 
