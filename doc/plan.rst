@@ -491,7 +491,7 @@ release                                                         commit         d
 ==============================================================  =============  ==============================================
 1.0                                                             afef839        final database of the flow
 1.1, built as ECO 1                                             14956b1        flow variant eco1 on the database of 1.0
-1.2, revision 1.1 with the read, bank, reset and count repairs  this RTL       final database of the flow
+1.2, revision 1.1 with the read, bank, reset and count repairs  415ca32        final database of the flow
 ==============================================================  =============  ==============================================
 
 Release 1.2 keeps the register map of revision 1.1, so its ID also reads 0x4B44_0101.
