@@ -407,6 +407,7 @@ Scrub reads walk through the lines in address order from 0, and SCRUB_ADDR gives
 A scrub of a clean line writes nothing.
 A scrub that finds a correctable error writes the corrected line back.
 A scrub that finds an uncorrectable beat writes nothing back, counts the error and logs the line in ERR_ADDR with SOURCE 3.
+A scrub read in flight at a fab reset still counts its error and logs an uncorrectable line, though the reset may discard the write-back of a corrected one.
 
 Refresh
 -------

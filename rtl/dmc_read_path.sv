@@ -195,11 +195,15 @@ module dmc_read_path (
   end
 
   logic       line_keep;
+  logic       line_count;
   logic       line_uncorrectable;
   logic       line_corrected;
 
+  // A fab reset drops the data of every read in flight, but a scrub read still counts and logs its
+  // error, because a scrub is no request of the fabric.
   assign tag_pop            = line_complete;
   assign line_keep          = line_complete & !tag_discard[tag_read_pointer];
+  assign line_count         = line_complete & (!tag_discard[tag_read_pointer] | (tag_source[tag_read_pointer] == SOURCE_SCRUB));
   assign line_uncorrectable = |beat_uncorrectable;
   assign line_corrected     = |beat_corrected;
 
@@ -214,8 +218,8 @@ module dmc_read_path (
       event_uncorrectable <= 1'b0;
       event_corrected     <= 1'b0;
     end else begin
-      event_uncorrectable <= line_keep & line_uncorrectable;
-      event_corrected     <= line_keep & !line_uncorrectable & line_corrected;
+      event_uncorrectable <= line_count & line_uncorrectable;
+      event_corrected     <= line_count & !line_uncorrectable & line_corrected;
     end
   end
 
