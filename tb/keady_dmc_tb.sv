@@ -2820,6 +2820,12 @@ module keady_dmc_tb;
   // status snapshots may lag the error count by this much
   localparam realtime SNAPSHOT_LAG = 60 * FAB_PERIOD;
 
+  // The counts restart on the third or fourth ctl_clk edge after fab_rst_n falls, and the read path finds an
+  // error up to six cycles after the last phase of its data. Only data captured within this span of the fall
+  // may therefore go either way.
+  localparam int RESTART_FIRST_CYCLE = -4;
+  localparam int RESTART_LAST_CYCLE = 5;
+
   task automatic wait_scrub_read(logic [25:0] line);
     longint limit;
     limit = ctl_cycle + 400;
@@ -2829,15 +2835,112 @@ module keady_dmc_tb;
       fail($sformatf("no scrub read of line 0x%07h", line));
   endtask
 
-  // The scrub reads a line every 16 ctl_clk cycles while fab_rst_n falls, and the lines read in the first windows
-  // after the release hold errors, so they are found before the first status renewal. A line read after the
-  // release must be counted and a line whose data came well before the fall must not, while the lines between
-  // and those found too close to the register read may go either way.
+  task automatic wait_scrub_activate(logic [25:0] line);
+    longint limit;
+    limit = ctl_cycle + 400;
+    @(posedge ctl_clk);
+    while (!(activate_seen && activate_row_bank == {line[25:10], line[2:0]}) && ctl_cycle < limit)
+      @(posedge ctl_clk);
+    if (ctl_cycle >= limit)
+      fail($sformatf("no scrub ACT for line 0x%07h", line));
+  endtask
+
+  // scrub errors whose data came back between the count restart and the rise, index 0 for corrected
+  int flight_errors [2] = '{0, 0};
+  bit logged_valid = 0;
+  logic [25:0] logged_line = '0;
+
+  // Every line decoded since the fall is judged by when its data came back. Data captured after the restart
+  // span must be counted, also where the RD was issued before the fall, and data captured before it must not.
+  // Lines decoded too close to the register read stay for the next round, where they lie before its fall.
+  task automatic expect_counts_after_fab_reset(int round, realtime fall_time, realtime rise_time, bit targeted);
+    realtime read_time;
+    logic [31:0] counts;
+    logic [31:0] status;
+    int least [2];
+    int most [2];
+    int flight [2];
+    bit logged_settled;
+
+    read_time = $realtime;
+    register_read(ERR_COUNT, counts);
+    register_read(INT_STATUS, status);
+
+    least = '{0, 0};
+    most = '{0, 0};
+    flight = '{0, 0};
+    logged_settled = 1;
+    foreach (decoded_lines[i]) begin
+      int field;
+      realtime since_fall;
+      bit settled;
+      if (decoded_lines[i].outcome == CLEAN)
+        continue;
+      field = decoded_lines[i].outcome == UNCORRECTABLE;
+      settled = decoded_lines[i].data_time < read_time - SNAPSHOT_LAG;
+      if (field == 1 && settled) begin
+        logged_line = decoded_lines[i].line;
+        logged_valid = 1;
+      end
+      else if (field == 1)
+        logged_settled = 0;
+      since_fall = decoded_lines[i].data_time - fall_time;
+      if (since_fall < RESTART_FIRST_CYCLE * CTL_PERIOD)
+        continue;
+      most[field]++;
+      if (since_fall > RESTART_LAST_CYCLE * CTL_PERIOD && settled) begin
+        least[field]++;
+        if (decoded_lines[i].command_time < rise_time) begin
+          flight[field]++;
+          $display("scrub read of line 0x%07h in flight: RD %0.1f ns and data %0.1f ns after the fall, %s",
+                   decoded_lines[i].line, decoded_lines[i].command_time - fall_time, since_fall, field_name(field));
+        end
+      end
+    end
+    while (decoded_lines.size() > 0 && decoded_lines[0].data_time < read_time - SNAPSHOT_LAG)
+      void'(decoded_lines.pop_front());
+    for (int field = 0; field < 2; field++)
+      flight_errors[field] += flight[field];
+
+    $display("fab reset %0d amid scrub errors: ERR_COUNT 0x%08h (CORRECTED %0d to %0d, UNCORRECTABLE %0d to %0d, in flight %0d and %0d), INT_STATUS 0x%0h",
+             round, counts, least[0], most[0], least[1], most[1], flight[0], flight[1], status);
+    if (least[0] + least[1] == 0)
+      fail($sformatf("fab reset %0d: no error found after the count restart, so the counts were not tested", round));
+    if (targeted && flight[0] + flight[1] == 0)
+      fail($sformatf("fab reset %0d: no scrub read with an error was in flight, so the reset missed its window", round));
+    for (int field = 0; field < 2; field++) begin
+      int count;
+      bit raised;
+      count = field == 0 ? counts[15:0] : counts[31:16];
+      raised = field == 0 ? status[1] : status[0];
+      if (count < least[field] || count > most[field])
+        fail($sformatf("fab reset %0d: ERR_COUNT.%s reads %0d, expected %0d (%0d of them in flight at the reset) to %0d",
+                       round, field_name(field), count, least[field], flight[field], most[field]));
+      if (least[field] > 0 && !raised)
+        fail($sformatf("fab reset %0d: INT_STATUS.%s is 0 after %0d errors of its kind found after the count restart",
+                       round, field_name(field), least[field]));
+      if (most[field] == 0 && raised)
+        fail($sformatf("fab reset %0d: INT_STATUS.%s is 1 with no error of its kind since the count restart", round, field_name(field)));
+    end
+    if (status[2])
+      fail($sformatf("fab reset %0d: INT_STATUS.INIT_DONE is 1 after a fab reset alone", round));
+    if (fab_irq != |status[1:0])
+      fail($sformatf("fab reset %0d: fab_irq is %0d with INT_STATUS 0x%0h and INT_ENABLE 3", round, fab_irq, status));
+    if (logged_valid && logged_settled)
+      expect_register(ERR_ADDR, 32'hffff_ffff, {1'b0, logged_line, 3'b000, 2'd3}, $sformatf("fab reset %0d: last uncorrectable scrub line", round));
+  endtask
+
+  // The scrub reads a line every 16 ctl_clk cycles while fab_rst_n falls. In the first eight resets the lines
+  // read in the first windows after the release hold errors, so they are found before the first status renewal.
+  // The next eight fall 0 to 3 cycles after the ACT of a line with an error, which puts its RD from just before
+  // the fall to about 20 ns after it and its data well inside the reset.
   task automatic errors_across_fab_reset();
     read_commands.delete();
     decoded_lines.delete();
     burst_phases = 0;
     burst_outcome = CLEAN;
+    flight_errors = '{0, 0};
+    logged_valid = 0;
     decode_watch = 1;
     register_write(SCRUB, 32'd1);
     register_write(CTRL, 32'h3);
@@ -2849,14 +2952,9 @@ module keady_dmc_tb;
       logic [25:0] first;
       logic [25:0] next;
       int offset;
-      longint rise_cycle;
+      longint read_cycle;
       realtime fall_time;
       realtime rise_time;
-      realtime read_time;
-      logic [31:0] counts;
-      logic [31:0] status;
-      int least [2];
-      int most [2];
 
       // single errors in the next five lines, and the fall 0 to 15 cycles after the fourth is read
       wait_scrub_read(last_read_line + 26'd1);
@@ -2870,7 +2968,7 @@ module keady_dmc_tb;
       reset_domains(0, 1, 0, 100);
       fab_reset_guard = 0;
       rise_time = $realtime;
-      rise_cycle = fab_cycle;
+      read_cycle = fab_cycle;
 
       // No scrub is chosen until the link hold ends, so the next line is known here. Odd rounds make it
       // uncorrectable, and every other even round adds two corrected lines behind it.
@@ -2893,52 +2991,52 @@ module keady_dmc_tb;
 
       repeat (4) @(posedge fab_clk);
       register_write(INT_ENABLE, 32'h3);
-      rise_cycle += $urandom_range(100, 180);
-      while (fab_cycle < rise_cycle)
+      read_cycle += $urandom_range(100, 180);
+      while (fab_cycle < read_cycle)
         @(posedge fab_clk);
-      read_time = $realtime;
-      register_read(ERR_COUNT, counts);
-      register_read(INT_STATUS, status);
-
-      // index 0 for corrected, 1 for uncorrectable
-      least = '{0, 0};
-      most = '{0, 0};
-      foreach (decoded_lines[i]) begin
-        int field;
-        if (decoded_lines[i].outcome == CLEAN || decoded_lines[i].data_time < fall_time - 10 * CTL_PERIOD)
-          continue;
-        field = decoded_lines[i].outcome == UNCORRECTABLE;
-        most[field]++;
-        if (decoded_lines[i].command_time > rise_time && decoded_lines[i].data_time < read_time - SNAPSHOT_LAG)
-          least[field]++;
-      end
-      decoded_lines.delete();
-
-      $display("fab reset %0d amid scrub errors: ERR_COUNT 0x%08h (CORRECTED %0d to %0d, UNCORRECTABLE %0d to %0d), INT_STATUS 0x%0h",
-               round, counts, least[0], most[0], least[1], most[1], status);
-      if (least[0] + least[1] == 0)
-        fail($sformatf("fab reset %0d: no error found after fab_rst_n rose, so the counts were not tested", round));
-      for (int field = 0; field < 2; field++) begin
-        int count;
-        bit raised;
-        count = field == 0 ? counts[15:0] : counts[31:16];
-        raised = field == 0 ? status[1] : status[0];
-        if (count < least[field] || count > most[field])
-          fail($sformatf("fab reset %0d: ERR_COUNT.%s reads %0d, expected %0d (found after fab_rst_n rose) to %0d (found from the fall)",
-                         round, field_name(field), count, least[field], most[field]));
-        if (least[field] > 0 && !raised)
-          fail($sformatf("fab reset %0d: INT_STATUS.%s is 0 after %0d errors of its kind found after fab_rst_n rose",
-                         round, field_name(field), least[field]));
-        if (most[field] == 0 && raised)
-          fail($sformatf("fab reset %0d: INT_STATUS.%s is 1 with no error of its kind since the fall", round, field_name(field)));
-      end
-      if (status[2])
-        fail($sformatf("fab reset %0d: INT_STATUS.INIT_DONE is 1 after a fab reset alone", round));
-      if (fab_irq != |status[1:0])
-        fail($sformatf("fab reset %0d: fab_irq is %0d with INT_STATUS 0x%0h and INT_ENABLE 3", round, fab_irq, status));
-      if (least[1] > 0 && most[1] == least[1])
-        expect_register(ERR_ADDR, 32'hffff_ffff, {1'b0, next, 3'b000, 2'd3}, $sformatf("fab reset %0d: uncorrectable scrub line", round));
+      expect_counts_after_fab_reset(round, fall_time, rise_time, 0);
     end
+
+    // each kind of error with each offset from the ACT, and 100 ns alternating with 0.3 to 2 us
+    for (int round = 8; round < 16; round++) begin
+      logic [25:0] target;
+      bit uncorrectable;
+      int length_ns;
+      longint read_cycle;
+      realtime fall_time;
+      realtime rise_time;
+
+      wait_scrub_read(last_read_line + 26'd1);
+      target = last_read_line + 26'd2;
+      uncorrectable = (round + round / 4) % 2 == 1;
+      length_ns = round % 2 == 0 ? 100 : $urandom_range(300, 2000);
+      if (uncorrectable)
+        inject_error(target, round % 8, 40'h3 << (2 * round - 4));
+      else
+        inject_error(target, round % 8, 40'h1 << ((3 * round) % 40));
+
+      // corrected lines behind it are found after the rise
+      inject_error(target + 26'd1, (round + 3) % 8, 40'h1 << (round + 9));
+      inject_error(target + 26'd2, (round + 5) % 8, 40'h1 << (round + 17));
+
+      wait_scrub_activate(target);
+      repeat (round % 4) @(posedge ctl_clk);
+      #(($urandom_range(1, 6) + 0.3) * 1ns);
+      fall_time = $realtime;
+      reset_domains(0, 1, 0, length_ns);
+      fab_reset_guard = 0;
+      rise_time = $realtime;
+      read_cycle = fab_cycle;
+
+      repeat (4) @(posedge fab_clk);
+      register_write(INT_ENABLE, 32'h3);
+      read_cycle += $urandom_range(100, 180);
+      while (fab_cycle < read_cycle)
+        @(posedge fab_clk);
+      expect_counts_after_fab_reset(round, fall_time, rise_time, 1);
+    end
+    $display("scrub errors in flight at a fab reset: %0d corrected and %0d uncorrectable over 16 resets",
+             flight_errors[0], flight_errors[1]);
 
     register_write(CTRL, 32'h1);
     register_write(SCRUB, SCRUB_RESET);
