@@ -38,10 +38,10 @@ What remains open is listed below, and given again where it reaches the chip.
    clock routing rule         clock nets on the default rule (no net of the database has another rule)
    =========================  ==========================================================================
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is revision 1.1 of the RTL, given in *Keady-DMC specification*, section Revision 1.1, with the repairs of the read path, the bank timer, the fab reset and the error counts after a fab reset.
+Release 1.3 is revision 1.1 of the RTL, given in *Keady-DMC specification*, section Revision 1.1, with the repairs of the read path, the bank timer, the fab reset and the error counts after a fab reset, and with the errors of scrub reads in flight at a fab reset counted and logged.
 A write to ERR_COUNT clears only the counts whose bytes it writes, and ID reads 0x4B44_0101, as given in *Keady-DMC interface*, section Error counts.
 The hand-off views come from the final database of the flow, which is built from this RTL.
 ECO 1 is not part of the build.

@@ -486,12 +486,13 @@ The change is part of the RTL, and the design is built from it by the flow like 
 Release 1.1 is ECO 1 on the routed database of revision 1.0, with the change as patches in ``eco/`` and a stage that added 7 cells and routed 20 nets with every other wire held.
 Its stage, patches and sign-off configuration (``signoff/keady_dmc_eco1.toml``) stay in the repository outside the build and CI, and run at commit 14956b1, where the RTL is that of revision 1.0.
 
-==============================================================  =============  ==============================================
-release                                                         commit         database
-==============================================================  =============  ==============================================
-1.0                                                             afef839        final database of the flow
-1.1, built as ECO 1                                             14956b1        flow variant eco1 on the database of 1.0
-1.2, revision 1.1 with the read, bank, reset and count repairs  415ca32        final database of the flow
-==============================================================  =============  ==============================================
+=====================================================================  =============  ==============================================
+release                                                                commit         database
+=====================================================================  =============  ==============================================
+1.0                                                                    afef839        final database of the flow
+1.1, built as ECO 1                                                    14956b1        flow variant eco1 on the database of 1.0
+1.2, revision 1.1 with the read, bank, reset and count repairs         415ca32        final database of the flow
+1.3, release 1.2 with scrub errors counted through a fab reset         1957323        final database of the flow
+=====================================================================  =============  ==============================================
 
-Release 1.2 keeps the register map of revision 1.1, so its ID also reads 0x4B44_0101.
+Releases 1.2 and 1.3 keep the register map of revision 1.1, so their ID also reads 0x4B44_0101.
