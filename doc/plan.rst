@@ -466,14 +466,14 @@ Sizes
 figure                                         value
 =============================================  ==============================================================
 cells at synthesis, target                     about 30,000
-cells without buffers, delay cells and ties    46,543 (99,071 with them)
-cell area without buffers                      749,928 um2
+cells without buffers, delay cells and ties    46,723 (99,430 with them)
+cell area without buffers                      749,031 um2
 flops                                          8,393
 SRAM area                                      770,133 um2
 starting utilization                           52%
 =============================================  ==============================================================
 
-The figures are those of the synthesis in signoff-11, and the block misses the size target by 55%.
+The figures are those of the synthesis in signoff-12, and the block misses the size target by 56%.
 The design is register-heavy, with 8,393 flops that take 55% of the cell area, more than half of them holding whole lines in the queue heads, the read path and the merge buffer (synth-1 lists the flops by unit).
 The cells setting of the locked limits, 60,000, is the ceiling of sign-off's size check.
 

@@ -39,8 +39,10 @@ rel-1.1-2   14956b1  sign-off   +0.307 ns    0            --           +0.038 ns
 signoff-9   d50f729  sign-off   +0.239 ns    0            --           +0.028 ns  0         0    1,223,925 um2 cells
 signoff-10  8ad5ed5  sign-off   +0.121 ns    0            --           +0.023 ns  0         0    1,225,907 um2 cells
 signoff-11  04018b9  sign-off   +0.176 ns    0            --           +0.029 ns  0         0    1,214,793 um2 cells
+signoff-12  1957323  sign-off   +0.185 ns    0            --           +0.023 ns  0         0    1,215,612 um2 cells
 ==========  =======  =========  ===========  ===========  ===========  =========  ========  ===  ==================
 
+signoff-12 is the RTL with scrub errors counted through a fab reset, from an empty folder at 8 threads, every stage and sign-off at 1957323 (runs/signoff-12); it gave SIGNOFF PASS.
 signoff-11 is the RTL with the error counts restarted at the fab reset, from an empty folder at 8 threads, every stage at 04018b9 and sign-off at 415ca32 (runs/signoff-11); it gave SIGNOFF PASS.
 signoff-10 is the RTL with the configuration clear in one flop, from an empty folder at 8 threads, every stage and sign-off at 8ad5ed5 (runs/signoff-10); its first sign-off run failed only on a fault patch that no longer applied.
 signoff-9 is the repaired RTL from an empty folder: placement at 1861faf, the tree stage and later stages at 697f3bf, sign-off at d50f729 (runs/signoff-9).
