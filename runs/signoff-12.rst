@@ -141,6 +141,15 @@ Worst paths from sign-off's timing:
 - hold at fast in func: ``u_read_path.ret_write_data[5]`` to ``u_return_ram0`` A_DIN[5] (+0.028 ns), and at a DFI output ``dfi_wrdata[132]`` (+0.051 ns);
 - hold in shift at fast: ``u_config_sync.status_shadow[64]`` to ``u_config_sync.status_fab[64]`` (+0.023 ns).
 
+``signoff run --release -j 6`` on the same results, at 444c8d7 (which adds only ``runs/signoff.csv``) and with the locked limits beside the clone, then passed every release bar in 28 min:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS keady_dmc: 31 passed; not applicable: frozen, rebuilt, levels
+
+``make handoff`` built every view from the final database and read each back, and the integration notes were measured on this database and this sign-off run.
 CI (``bash .ci/run``) ran at 1957323 in a clean clone with an empty HOME, beside the tree stage, and passed: 6 passed, none listed, in 24.5 min.
 
 Not checked
