@@ -290,8 +290,7 @@ module dmc_scheduler #(
   assign forced          = refresh_forced & !window_refresh & base_enable;
 
   // the enables from other units are registered here, because their flops are placed
-  // far from the select loop; a window chosen in the cycle that a configuration copy
-  // is applied still runs with the values it was chosen with
+  // far from the select loop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remote_enable <= 1'b0;
@@ -310,10 +309,12 @@ module dmc_scheduler #(
     end
   end
 
-  // Once DRAM initialization is done, a copy is taken only after config_pending has
-  // been seen, so remote_enable is low in the cycle after the copy, while the registered
-  // reload values still hold the previous set. Before that no window can start.
-  assign config_apply_ok = idle & (config_pending | !init_done);
+  // A copy is taken only in a cycle in which no window can be chosen, so that every window
+  // runs with one set of values: once DRAM initialization is done, only after remote_enable
+  // has fallen on config_pending. remote_enable stays low in the cycle after the copy, while
+  // the registered reload values still hold the previous set. Before initialization is done
+  // no window can start.
+  assign config_apply_ok = idle & (!init_done | (config_pending & !remote_enable));
 
   // Pops and merge entries taken by the window register are kept decoded, so that eligibility does
   // not wait for compares of the window fields.
