@@ -366,7 +366,7 @@ Updates
 
 When ``dfi_phyupd_req`` rises, the controller starts no new window except a forced REF, which may still be issued before ``dfi_phyupd_ack`` is set.
 It waits until the last command's write data has been driven and its read data returned, and then sets ``dfi_phyupd_ack`` until the request falls.
-Refresh that falls due meanwhile is postponed and counted in the refresh credit.
+Refresh that falls due meanwhile is postponed and counted in the refresh credit down to -8; an update must end before the credit would pass -8.
 While CTRL.CTRLUPD_EN is 1, the controller sets ``dfi_ctrlupd_req`` after each REF command and holds it until ``dfi_ctrlupd_ack`` is 1 or tRFC has passed.
 
 ECC
