@@ -208,7 +208,7 @@ TRFC                   8 or more
 TREFI                  at least B + max(WINDOW, TRFC) + 4, with B as given below
 =====================  ===================================================================
 
-TWR and the other fields take any value, and TRCD 0 acts as 1.
+The controller sets no further limit on TWR and the other fields, and TRCD 0 acts as 1.
 A REF that falls due can wait B DRAM clocks for the bank of the window before it, the largest of WINDOW, max(TRCD + CWL + 4 + WR, TRAS) + TRP after a write and 3 + max(TRCD + TRTP, TRAS) + TRP after a read, with WR the write recovery in MR0.
 Every ACT then waits TRFC after the REF, and the due REF is seen up to one ctl_clk cycle late.
 Below the lowest TREFI a REF can therefore be held back past its interval, or an interval leaves no window for requests.
