@@ -191,6 +191,7 @@ A REF costs its own window, up to two windows for the last banks to precharge an
 Windows run back to back while work is eligible.
 With no work the sequencer waits, and a window starts in the first phase after work appears, so commands land on any of the four DFI phases and the write data is placed by a phase shifter.
 The bank and rank counters are kept for every parameter whatever L is, so DRAM timing stays legal for every programmed value within the limits given in *Keady-DMC interface*, section Registers, and windows wait when the values do not fit.
+The CAS spacings between windows are kept as offsets between window starts, in which tRCD cancels only while both windows share it, so a configuration copy is applied only once the last window has drained and in a cycle in which no window can be chosen.
 
 The command-select loop picks the next window's access in one ctl_clk cycle: counter compare, eligibility, class priority and counter reload.
 Each timing counter keeps beside it one flag for every value that the rank and bank rules compare it with, so the loop starts at flops rather than at magnitude compares.
