@@ -14,8 +14,8 @@ gds = "build/flow/results/ihp-sg13g2/keady_dmc/base/6_final.gds"
 
 # Deliberate bugs that the bench must catch. The mutant draw seldom lands in these few lines, so each
 # repair of the read path, the bank timer, the mode register timing, the fab reset, the error counts
-# after a fab reset and the scrub errors at a fab reset, and each case of the ERR_COUNT rule, has a fault
-# of its own.
+# after a fab reset, the scrub errors at a fab reset and the cycle of the configuration copy, and each case
+# of the ERR_COUNT rule, has a fault of its own.
 [[fault]]
 patch = "tests/cases/read_path_start_bad.patch"
 fails = "bench"
@@ -46,6 +46,10 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/scrub_error_fab_reset_bad.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/config_copy_window_bad.patch"
 fails = "bench"
 
 [[fault]]

@@ -231,6 +231,13 @@ module ddr3_phy_model (
     latency_high = 0;
   endfunction
 
+  function automatic void cycle_read_latency(int first, int second, int third);
+    latency_pattern = '{first, second, third};
+    latency_bursts = 0;
+    latency_low = 0;
+    latency_high = 0;
+  endfunction
+
   function automatic void random_read_latency(int low, int high);
     latency_pattern.delete();
     latency_low = low;

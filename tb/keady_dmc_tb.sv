@@ -1171,6 +1171,7 @@ module keady_dmc_tb;
     wait_drained(4000);
     changing_read_latency();
     reads_under_long_rrd();
+    trcd_changes();
   endtask
 
   // read latency from one burst to the next
@@ -1252,6 +1253,170 @@ module keady_dmc_tb;
     $display("ACT to ACT: %0d tCK more than TRRD at the closest", phy.rrd_margin);
     if (phy.rrd_margin != 0)
       fail($sformatf("no two ACTs came exactly TRRD apart with TRRD above WINDOW (closest %0d tCK more)", phy.rrd_margin));
+  endtask
+
+  // TRCD changes with requests on their way to the scheduler
+
+  localparam int READS_FIRST = 0;
+  localparam int WRITES_FIRST = 1;
+  localparam int STAGED_WRITE = 2;
+  localparam logic [25:0] CHANGE_LINES [3] = '{26'h006_B000, 26'h005_F000, 26'h004_E000};
+  localparam string CHANGE_TRAFFIC [3] = '{"reads first", "writes first", "staged write"};
+
+  logic [7:0] change_latencies = TIMING0_RESET[7:0];
+
+  function automatic logic [31:0] timing0_with_trcd(int trcd);
+    return {TIMING0_RESET[31:12], 4'(trcd), change_latencies};
+  endfunction
+
+  task automatic set_trcd(int trcd);
+    phy.begin_change();
+    register_write(TIMING0, timing0_with_trcd(trcd));
+    wait_config();
+    phy.end_change();
+  endtask
+
+  task automatic wait_copied();
+    logic [31:0] status;
+    register_read(STATUS, status);
+    while (status[1]) begin
+      repeat (4) @(posedge fab_clk);
+      register_read(STATUS, status);
+    end
+  endtask
+
+  // queued at once, so the port takes one request an edge while it is ready
+  task automatic offer(logic [25:0] line, int class_number, bit write, int id = -1);
+    request_t request;
+    request = make_request(line, class_number, write, random_line(), write ? 32'hffff_ffff : 32'h0);
+    if (id >= 0)
+      request.id = 8'(id);
+    reference.claim(line, class_number);
+    request_queue.push_back(request);
+  endtask
+
+  task automatic change_traffic(int pattern, bit given_ids);
+    logic [25:0] base;
+    base = CHANGE_LINES[pattern];
+    case (pattern)
+      READS_FIRST: begin
+        offer(base, 2, 0, given_ids ? 129 : -1);
+        offer(base + 26'd1, 3, 1);
+        offer(base + 26'd2, 2, 0, given_ids ? 130 : -1);
+        offer(base + 26'd3, 2, 1);
+        offer(base + 26'd4, 0, 0, given_ids ? 131 : -1);
+        offer(base + 26'd5, 2, 1);
+      end
+      WRITES_FIRST: begin
+        offer(base, 0, 1);
+        offer(base + 26'd1, 0, 0);
+        for (int i = 2; i < 6; i++)
+          offer(base + 26'(i), 3, i % 2 == 0);
+      end
+      // A write is published only after its fourth beat and is eligible only once its line is staged, so a read
+      // taken six cycles after it reaches the scheduler at about the same time. The class 0 read then goes first.
+      default: begin
+        offer(base, 1, 1);
+        repeat (6) @(posedge fab_clk);
+        #2;
+        offer(base + 26'd1, 0, 0);
+        offer(base + 26'd2, 3, 1);
+      end
+    endcase
+  endtask
+
+  // A read that gets another read's line leaves its own outstanding for good, so the rounds stop at the first
+  // one that fails.
+  bit change_failed = 0;
+
+  // The first request is taken offset fab_clk edges after the edge that ends the TIMING0 write (before it when
+  // negative). Edges of fab_clk and ctl_clk line up again every 30 ns, so phase picks one of the three alignments.
+  task automatic change_round(int from_trcd, int to_trcd, int offset, int phase, int pattern, bit given_ids = 0);
+    int errors_before;
+    if (change_failed)
+      return;
+    errors_before = errors + phy_errors + reference.error_count;
+    repeat (10) @(posedge ctl_clk);
+    @(posedge fab_clk);
+    while (fab_cycle % 3 != phase)
+      @(posedge fab_clk);
+    if (pattern == READS_FIRST)
+      phy.cycle_read_latency(16, 13, 6);
+    else
+      phy.random_read_latency(MIN_READ_LATENCY, MAX_READ_LATENCY);
+    phy.begin_change();
+    fork
+      begin
+        repeat (offset < -1 ? -offset - 1 : 0) @(posedge fab_clk);
+        register_write(TIMING0, timing0_with_trcd(to_trcd));
+      end
+      begin
+        repeat (offset > -1 ? offset + 1 : 0) @(posedge fab_clk);
+        #2;
+        change_traffic(pattern, given_ids);
+      end
+    join
+    wait_drained(4000);
+    wait_copied();
+    phy.end_change();
+    if (errors + phy_errors + reference.error_count != errors_before) begin
+      $display("TRCD %0d to %0d failed: %s, first request %0d fab_clk edges after the TIMING0 write, phase %0d",
+               from_trcd, to_trcd, CHANGE_TRAFFIC[pattern], offset, phase);
+      change_failed = 1;
+    end
+  endtask
+
+  task automatic fill_change_lines();
+    foreach (CHANGE_LINES[pattern])
+      for (int i = 0; i < 6; i++)
+        write_line_of(CHANGE_LINES[pattern] + 26'(i), i % 4, random_line(), 32'hffff_ffff);
+    wait_drained(4000);
+  endtask
+
+  task automatic trcd_sweep(int first_pattern, int last_pattern);
+    int pairs [3][2] = '{'{15, 6}, '{12, 6}, '{9, 7}};
+    foreach (pairs[p]) begin
+      set_trcd(pairs[p][0]);
+      for (int pattern = first_pattern; pattern <= last_pattern; pattern++)
+        for (int phase = 0; phase < 3; phase++)
+          for (int offset = -9; offset <= 3; offset++) begin
+            change_round(pairs[p][0], pairs[p][1], offset, phase, pattern);
+            change_round(pairs[p][1], pairs[p][0], offset, phase, pattern);
+          end
+    end
+  endtask
+
+  task automatic trcd_changes();
+    phy.begin_change();
+    register_write(TIMING1, TIMING1_RESET);
+    register_write(TIMING0, timing0_with_trcd(15));
+    wait_config();
+    phy.end_change();
+    fill_change_lines();
+
+    // reads first, and writes first with TIMING0 written two cycles after the last request
+    for (int phase = 0; phase < 3; phase++) begin
+      change_round(15, 6, 0, phase, READS_FIRST, 1);
+      change_round(6, 15, 0, phase, READS_FIRST, 1);
+    end
+    set_trcd(12);
+    for (int phase = 0; phase < 3; phase++) begin
+      change_round(12, 6, -7, phase, WRITES_FIRST);
+      change_round(6, 12, -7, phase, WRITES_FIRST);
+    end
+    trcd_sweep(READS_FIRST, STAGED_WRITE);
+    if (change_failed)
+      return;
+
+    // CL 11 and CWL 5 need 12 clocks from a read to a write, against 7 at the defaults, so the staged write runs
+    // again with them. Both take effect only at initialization, so the ctl side is reset first.
+    change_latencies = {4'd5, 4'd11};
+    set_trcd(9);
+    #3.3ns;
+    reset_domains(1, 0, 0, 100);
+    settle_after_reset(0, 1);
+    fill_change_lines();
+    trcd_sweep(STAGED_WRITE, STAGED_WRITE);
   endtask
 
   // TWR without an MR0 code: every ACT that follows a write to bank 0 waits for the write recovery that MR0 holds

@@ -253,13 +253,24 @@ module ref_model;
     return pending_writes.size();
   endfunction
 
+  // the class whose next read carries the ID, else the class in bits 7:6 as the bench numbers its reads
+  function automatic int class_of(logic [7:0] id);
+    for (int c = 0; c < 4; c++) begin
+      if (cut_off_reads[c].size() > 0 && cut_off_reads[c][0].id == id)
+        return c;
+      if (cut_off_reads[c].size() == 0 && pending_reads[c].size() > 0 && pending_reads[c][0].id == id)
+        return c;
+    end
+    return id[7:6];
+  endfunction
+
   // one 64-bit beat returned on fab_rdata
   function automatic void return_beat(logic [7:0] id, int beat, logic [63:0] data, bit last, bit error);
     int class_number;
     read_t read;
     bit cut_off;
     logic [7:0] expected_error;
-    class_number = id[7:6];
+    class_number = class_of(id);
     cut_off = cut_off_reads[class_number].size() > 0;
     if (!cut_off && pending_reads[class_number].size() == 0) begin
       fail($sformatf("read data with ID 0x%02h, but no read of class %0d is outstanding or cut off by a recent ctl reset", id, class_number));
