@@ -40,8 +40,10 @@ signoff-9   d50f729  sign-off   +0.239 ns    0            --           +0.028 ns
 signoff-10  8ad5ed5  sign-off   +0.121 ns    0            --           +0.023 ns  0         0    1,225,907 um2 cells
 signoff-11  04018b9  sign-off   +0.176 ns    0            --           +0.029 ns  0         0    1,214,793 um2 cells
 signoff-12  1957323  sign-off   +0.185 ns    0            --           +0.023 ns  0         0    1,215,612 um2 cells
+signoff-13  31644f8  sign-off   +0.289 ns    0            --           +0.017 ns  0         0    1,222,325 um2 cells
 ==========  =======  =========  ===========  ===========  ===========  =========  ========  ===  ==================
 
+signoff-13 is the RTL with the configuration copy taken only in a cycle in which no window can be chosen, from an empty folder at 8 threads, every stage at 31644f8 and sign-off at 8b1dc12, which adds only the testbench, a fault and documents (runs/signoff-13); it gave SIGNOFF PASS.
 signoff-12 is the RTL with scrub errors counted through a fab reset, from an empty folder at 8 threads, every stage and sign-off at 1957323 (runs/signoff-12); it gave SIGNOFF PASS.
 signoff-11 is the RTL with the error counts restarted at the fab reset, from an empty folder at 8 threads, every stage at 04018b9 and sign-off at 415ca32 (runs/signoff-11); it gave SIGNOFF PASS.
 signoff-10 is the RTL with the configuration clear in one flop, from an empty folder at 8 threads, every stage and sign-off at 8ad5ed5 (runs/signoff-10); its first sign-off run failed only on a fault patch that no longer applied.
