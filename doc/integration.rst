@@ -6,10 +6,10 @@ Its long south edge abuts the DFI 1:4 PHY.
 The fabric port and the AHB-Lite register port enter on the north edge, and the 148-bit I/O buses cross the block from west to east.
 The block is one flat level, ``keady_dmc``, with eight two-port SRAMs inside, and it is delivered as the views listed in `Hand-off views`_.
 
-Every measured figure below comes from the build that the run record *signoff-12* describes, from its final database, its sign-off and the project's checks on that database.
+Every measured figure below comes from the build that the run record *signoff-13* describes, from its final database, its sign-off and the project's checks on that database.
 No figure is taken from an earlier run.
 
-.. table:: Sources of the figures, all from signoff-12
+.. table:: Sources of the figures, all from signoff-13
 
    ==========================================================  ==================================================================
    tables                                                      source
@@ -27,21 +27,21 @@ No figure is taken from an earlier run.
 The sign-off status is given in the README.
 What remains open is listed below, and given again where it reaches the chip.
 
-.. table:: Open items of signoff-12
+.. table:: Open items of signoff-13
 
    =========================  ==========================================================================
    item                       figure
    =========================  ==========================================================================
-   SRAM clock pins            -0.039 to +0.343 ns from the register mean of ctl_clk and -0.053 to
-                              +0.155 ns from that of fab_clk at slow, against the plan's 0.1 ns, with
+   SRAM clock pins            -0.131 to +0.182 ns from the register mean of ctl_clk and -0.052 to
+                              +0.207 ns from that of fab_clk at slow, against the plan's 0.1 ns, with
                               skew and hold met with these pins included
    clock routing rule         clock nets on the default rule (no net of the database has another rule)
    =========================  ==========================================================================
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is revision 1.1 of the RTL, given in *Keady-DMC specification*, section Revision 1.1, with the repairs of the read path, the bank timer, the fab reset and the error counts after a fab reset, and with the errors of scrub reads in flight at a fab reset counted and logged.
+Release 1.4 is revision 1.1 of the RTL, given in *Keady-DMC specification*, section Revision 1.1, with the repairs of the read path, the bank timer, the fab reset and the error counts after a fab reset, with the errors of scrub reads in flight at a fab reset counted and logged, and with the configuration copy taken only in a cycle in which no scheduling window can be chosen.
 A write to ERR_COUNT clears only the counts whose bytes it writes, and ID reads 0x4B44_0101, as given in *Keady-DMC interface*, section Error counts.
 The hand-off views come from the final database of the flow, which is built from this RTL.
 ECO 1 is not part of the build.
@@ -91,7 +91,7 @@ The platform's default tracks run the other way round (Metal2 at 0.42 um, Metal3
    ======  =====  =====  ==========================  ============  ===============
 
 The cells that each pin's net meets inside the block are listed below.
-They are not all placed at their pins. Half of them lie within 42 um of their pins, and the farthest lies 849 um away (``dfi_rddata[128]``, centre to centre, x plus y).
+They are not all placed at their pins. Half of them lie within 44 um of their pins, and the farthest lies 826 um away (``dfi_rddata[42]``, centre to centre, x plus y).
 The wire between the pin and its cell is inside the port budgets below.
 
 .. table:: Cells on the pin nets, from the final database
@@ -99,18 +99,20 @@ The wire between the pin and its cell is inside the port budgets below.
    ==============================================  =====  ==================================================================
    pins                                            count  cells on the pin's net
    ==============================================  =====  ==================================================================
-   inputs that logic reads                         769    one buffer (sg13g2_buf_1 to sg13g2_buf_16)
-   inputs that logic reads, with a diode           40     one buffer and one antenna diode (sg13g2_antennanp)
-   ``scan_in[8]``                                  1      one buffer and two antenna diodes
+   inputs that logic reads                         784    one buffer (sg13g2_buf_1 to sg13g2_buf_16)
+   inputs that logic reads, with a diode           25     one buffer and one antenna diode (sg13g2_antennanp)
+   ``scan_in[9]``                                  1      one delay cell (sg13g2_dlygate4sd3_1), from hold repair
    ``test_mode``                                   1      two buffers (sg13g2_buf_4 and sg13g2_buf_8)
    inputs that no logic reads                      10     none (for example ``ahb_htrans[0]`` and ``dfi_phyupd_type``)
-   outputs that switch                             859    one driving buffer (sg13g2_buf_1 to sg13g2_buf_8)
+   outputs that switch                             856    one driving buffer (sg13g2_buf_1 to sg13g2_buf_8)
+   outputs that switch, from hold repair           3      one driving delay cell (sg13g2_dlygate4sd3_1), on ``dfi_address[45]``,
+                                                          ``dfi_address[46]`` and ``dfi_address[50]``
    ``dfi_wrdata_mask``                             40     one tie cell (sg13g2_tielo) each
    ==============================================  =====  ==================================================================
 
 Each of the 592 I/O pass-through nets has one sg13g2_buf_16 driver.
-On an input it is the port buffer, which drives the register alone or with an antenna diode.
-On an output it is a repeater within 65 um of the output register, whose net crosses the block to a sg13g2_buf_4 within 71 um of the pin.
+On an input it is the port buffer, which drives the register alone or with one or two antenna diodes.
+On an output it is a repeater within 71 um of the output register, whose net crosses the block to a sg13g2_buf_4 within 88 um of the pin.
 
 South edge
 ~~~~~~~~~~
@@ -190,19 +192,19 @@ The SRAM supplies (VDD!, VDDARRAY! and VSS!) are joined to these nets inside the
 The chip's TopMetal2 straps run east to west over the block and must cross every one of the 71 pins, with TopVia2 at each crossing.
 Because each pin spans the full height, the crossings can lie at any y.
 The pitch of the crossings adds little drop along the pins.
-At the mean current of 3.1 mA a pin (109 mA at 1.2 V over 35 VDD pins, taken as spread evenly over 1100 um of TopMetal1 at 0.021 ohm/sq), crossings 200 um apart add about 0.1 mV midway between them, and crossings only at the north and south ends add about 4.1 mV (0.34%).
+At the mean current of 3.2 mA a pin (110 mA at 1.2 V over 35 VDD pins, taken as spread evenly over 1100 um of TopMetal1 at 0.021 ohm/sq), crossings 200 um apart add about 0.1 mV midway between them, and crossings only at the north and south ends add about 4.1 mV (0.35%).
 These two figures are estimates, not measurements.
 
-Sign-off measured the static drop inside the block with ideal supplies over the whole length of every TopMetal1 pin, at the typical corner with the power of the throughput workload (130.6 mW).
+Sign-off measured the static drop inside the block with ideal supplies over the whole length of every TopMetal1 pin, at the typical corner with the power of the throughput workload (132.6 mW).
 The limit is 3% of 1.2 V on each rail for the block and the chip together, because their drops add, and the rest is left to the chip.
 
-.. table:: Static IR drop in signoff-12 and the part left to the chip
+.. table:: Static IR drop in signoff-13 and the part left to the chip
 
    =====  ======================  =========================  ==================================
    rail   block (measured)        worst point (um)           left to the chip, at the pins
    =====  ======================  =========================  ==================================
-   VSS    4.87 mV (0.406%)        1829.5, 623.4              31.1 mV (2.59%)
-   VDD    2.70 mV (0.225%)        2694.3, 378.5              33.3 mV (2.78%)
+   VSS    3.18 mV (0.265%)        153.8, 895.5               32.8 mV (2.74%)
+   VDD    2.20 mV (0.183%)        2699.8, 891.6              33.8 mV (2.82%)
    =====  ======================  =========================  ==================================
 
 The chip's figure must cover the drop from its supply to the TopMetal1 pins, the chip's own TopVia2, and the drop along the pins between its crossings.
@@ -212,7 +214,7 @@ Clocks
 
 Each functional clock runs from its pin to a test mux near the die centre (x 1347.84 to 1372.80 um, y 563.22 um) and from there into its tree.
 The test mux selects scan_clk in test mode, so in shift all three trees are driven from the scan_clk pin.
-Each of the four clock pins drives a single sg13g2_buf_16, placed within 41 um of the pin, so no clock pin drives the long trunk to the muxes itself.
+Each of the four clock pins drives a single sg13g2_buf_16, placed within 51 um of the pin, so no clock pin drives the long trunk to the muxes itself.
 
 .. table:: Clock pins, from the final database
 
@@ -230,33 +232,33 @@ Insertion is the latest arrival at any sink (register or SRAM clock pin) after t
 The figures are late arrivals with the 5% derate of the constraints, on sign-off's extraction at each corner (``make clock-report``).
 The targets are 2.7 ns of insertion and 0.6 ns of skew per domain in both modes, SRAM clock pins included.
 
-.. table:: Clock trees in signoff-12, by the clock-tree report on the final database (ns)
+.. table:: Clock trees in signoff-13, by the clock-tree report on the final database (ns)
 
    =====  ======  ============  =====  =========  =====  =====  ===================  ==========================
    mode   corner  clock         sinks  insertion  mean   skew   SRAM pins from mean  against 2.7 and 0.6 ns
    =====  ======  ============  =====  =========  =====  =====  ===================  ==========================
-   func   slow    ``ctl_clk``   6303   2.279      1.936  0.480  -0.039 to +0.343     met
-   func   slow    ``fab_clk``   1808   2.342      2.050  0.468  -0.053 to +0.155     met
-   func   slow    ``io_clk``    298    1.852      1.775  0.116                       met
-   func   typ     ``ctl_clk``   6303   1.495      1.262  0.329  -0.015 to +0.233     met
-   func   typ     ``fab_clk``   1808   1.553      1.352  0.320  -0.059 to +0.132     met
-   func   typ     ``io_clk``    298    1.199      1.154  0.075                       met
-   func   fast    ``ctl_clk``   6303   1.057      0.875  0.253  -0.010 to +0.167     met
-   func   fast    ``fab_clk``   1808   1.091      0.945  0.243  -0.048 to +0.108     met
-   func   fast    ``io_clk``    298    0.819      0.793  0.048                       met
-   shift  slow    ``scan_clk``  8393   2.475      2.165  0.468                       met
-   shift  typ     ``scan_clk``  8393   1.638      1.409  0.335                       met
-   shift  fast    ``scan_clk``  8393   1.158      0.985  0.253                       met
+   func   slow    ``ctl_clk``   6303   2.228      1.952  0.419  -0.131 to +0.182     met
+   func   slow    ``fab_clk``   1808   2.358      2.082  0.435  -0.052 to +0.207     met
+   func   slow    ``io_clk``    298    1.848      1.801  0.078                       met
+   func   typ     ``ctl_clk``   6303   1.462      1.265  0.317  -0.120 to +0.130     met
+   func   typ     ``fab_clk``   1808   1.555      1.371  0.306  -0.043 to +0.138     met
+   func   typ     ``io_clk``    298    1.221      1.182  0.066                       met
+   func   fast    ``ctl_clk``   6303   1.025      0.873  0.258  -0.107 to +0.098     met
+   func   fast    ``fab_clk``   1808   1.090      0.961  0.227  -0.031 to +0.093     met
+   func   fast    ``io_clk``    298    0.861      0.824  0.061                       met
+   shift  slow    ``scan_clk``  8393   2.492      2.141  0.522                       met
+   shift  typ     ``scan_clk``  8393   1.638      1.390  0.368                       met
+   shift  fast    ``scan_clk``  8393   1.152      0.970  0.273                       met
    =====  ======  ============  =====  =========  =====  =====  ===================  ==========================
 
 Every insertion and skew target is therefore met in both modes.
-In shift the three trees below scan_clk reach 2.462 ns (ctl), 2.475 ns (fab) and 2.368 ns (io) at slow, with 0.445, 0.468 and 0.116 ns of skew within each tree.
+In shift the three trees below scan_clk reach 2.389 ns (ctl), 2.492 ns (fab) and 2.311 ns (io) at slow, with 0.419, 0.435 and 0.078 ns of skew within each tree.
 *Keady-DMC specification*, section Clocks and scan, places each SRAM clock pin at the register mean of its domain.
-In signoff-12 the SRAM clock pins of ctl_clk arrive from 0.039 ns before to 0.343 ns after that mean at slow, and those of fab_clk from 0.053 ns before to 0.155 ns after it.
+In signoff-13 the SRAM clock pins of ctl_clk arrive from 0.131 ns before to 0.182 ns after that mean at slow, and those of fab_clk from 0.052 ns before to 0.207 ns after it.
 Hold at the SRAM inputs is repaired against these late clocks.
 The sinks of ctl_clk and fab_clk include the 8 SRAM clock pins of each domain, and scan_clk has none, because the SRAM clocks stop in shift.
-Register clock pins reached at most 115.6 ps of slew at the typical corner against 150 ps, so sign-off found none over.
-On all pins of the trees (buffers, gates, muxes and clock pins) the clock-tree report gives at most 0.384 ns at slow and 0.331 ns at typical, both at the input of ``clock_split_3347669``.
+Register clock pins reached at most 81.1 ps of slew at the typical corner against 150 ps, so sign-off found none over.
+On all pins of the trees (buffers, gates, muxes and clock pins) the clock-tree report gives at most 0.380 ns at slow and 0.317 ns at typical, both at the input of ``clkbuf_leaf_231_fab_clk_int_regs``.
 
 The chip can rely on the DFI and fabric budgets only where the PHY and the fabric clock their registers at the mean arrival of the matching domain, at each corner.
 The mean grows by a factor of about two from fast to slow, so a PHY tree that does not track it loses the difference from the DFI budget.
@@ -287,49 +289,49 @@ On the I/O pass-through, the budget on each side covers the path between the pin
 Setup uncertainty is 0.225 ns on ctl_clk, 0.3 ns on fab_clk, 0.375 ns on io_clk and 1.2 ns on scan_clk, and hold uncertainty is 0.05 ns on each.
 Cells and nets are derated by 5% early and late.
 
-.. table:: Mean register arrival after the clock pin in signoff-12, from sign-off's timing (ns)
+.. table:: Mean register arrival after the clock pin in signoff-13, from sign-off's timing (ns)
 
    ==========  ============  ===========  ============  =============================
    corner      ``ctl_clk``   ``fab_clk``  ``io_clk``    ``scan_clk`` (shift)
    ==========  ============  ===========  ============  =============================
-   slow        1.842         1.951        1.689         2.060
-   typical     1.201         1.287        1.098         1.341
-   fast        0.833         0.899        0.755         0.937
+   slow        1.858         1.982        1.714         2.038
+   typical     1.204         1.305        1.125         1.323
+   fast        0.831         0.914        0.784         0.924
    ==========  ============  ===========  ============  =============================
 
-The budgets count from the register whose arrival lies nearest this mean, at most 0.001 ns from it.
+The budgets count from the register whose arrival lies nearest this mean, at most 0.007 ns from it at any corner.
 These means carry no late derate, so they lie about 5% below the late means of the clock-tree report above.
-Every register on a port path lies within 0.140 ns of the mean for ctl_clk, 0.172 ns for fab_clk and 0.073 ns for io_clk, and within 0.276 ns for scan_clk, each at slow, where the spread is largest.
+Every register on a port path lies within 0.111 ns of the mean for ctl_clk, 0.127 ns for fab_clk and 0.045 ns for io_clk, and within 0.225 ns for scan_clk, each at slow, where the spread is largest.
 
-.. table:: Worst port slack in func, by sign-off's timing in signoff-12 (ns)
+.. table:: Worst port slack in func, by sign-off's timing in signoff-13 (ns)
 
    ====================  ===================  ===========================  ===================  ===========================
    interface             input setup, slow    input hold, worst corner     output setup, slow   output hold, worst corner
    ====================  ===================  ===========================  ===================  ===========================
-   DFI                   2.829                0.344 (fast)                 2.568                0.051 (fast)
-   fabric port           0.678                0.474 (fast)                 3.399                0.658 (fast)
-   AHB-Lite              0.523                0.569 (fast)                 4.199                0.640 (fast)
-   ``io_to_l2``          3.674                0.440 (fast)                 3.682                0.651 (fast)
-   ``l2_to_io``          3.819                0.412 (fast)                 3.677                0.648 (fast)
+   DFI                   2.814                0.340 (fast)                 2.530                0.035 (fast)
+   fabric port           0.759                0.427 (fast)                 3.380                0.650 (fast)
+   AHB-Lite              0.495                0.497 (fast)                 3.996                0.620 (fast)
+   ``io_to_l2``          3.696                0.438 (fast)                 3.737                0.637 (fast)
+   ``l2_to_io``          3.717                0.434 (fast)                 3.328                0.642 (fast)
    ====================  ===================  ===========================  ===================  ===========================
 
 Every port path met its budget in func at every corner.
-The smallest margins are the output hold of ``dfi_wrdata[132]`` at fast (0.051 ns) and the input setup from ``ahb_haddr[8]`` to a bit of ``ahb_hrdata`` at slow (0.523 ns), where logic lies between the pin and its first flop.
+The smallest margins are the output hold of ``dfi_wrdata[314]`` at fast (0.035 ns) and the input setup from ``ahb_haddr[2]`` to a bit of ``ahb_hrdata`` at slow (0.495 ns), where logic lies between the pin and its first flop.
 For inputs the figures are the worst path of each endpoint as sign-off lists them, so a port path to an endpoint whose worst path starts inside the block is not counted.
 The reset inputs are bounded separately, as given in `Resets`_.
 
-.. table:: Worst port slack in shift, by sign-off's timing in signoff-12 (ns)
+.. table:: Worst port slack in shift, by sign-off's timing in signoff-13 (ns)
 
    ====================  ===================  ===========================  ===================  ===========================
    interface             input setup, slow    input hold, worst corner     output setup, slow   output hold, worst corner
    ====================  ===================  ===========================  ===================  ===========================
-   DFI                   26.922               0.442 (fast)                 26.704               0.343 (fast)
-   fabric port           24.284               0.444 (fast)                 26.981               0.182 (fast)
-   AHB-Lite              24.128               0.539 (fast)                 27.781               0.164 (fast)
-   ``io_to_l2``          27.225               0.498 (fast)                 27.031               0.273 (fast)
-   ``l2_to_io``          27.371               0.419 (slow)                 27.026               0.270 (fast)
-   ``scan_in``           27.265               0.349 (slow)
-   ``scan_out``                                                            27.212               0.226 (fast)
+   DFI                   26.896               0.448 (fast)                 26.682               0.319 (fast)
+   fabric port           24.422               0.374 (fast)                 26.904               0.197 (fast)
+   AHB-Lite              24.158               0.444 (fast)                 27.519               0.167 (fast)
+   ``io_to_l2``          27.250               0.471 (fast)                 27.089               0.285 (fast)
+   ``l2_to_io``          27.271               0.457 (slow)                 26.680               0.290 (fast)
+   ``scan_in``           27.322               0.488 (fast)
+   ``scan_out``                                                            27.191               0.218 (fast)
    ====================  ===================  ===========================  ===================  ===========================
 
 In shift every port path met its budget at every corner.
@@ -363,7 +365,7 @@ After the later of ctl_rst_n and fab_rst_n is released, the fabric port accepts 
 In func the constraints bound each reset from its pin to the two flops of its synchronizer by half a period of its domain (3.75 ns, 5.0 ns and 6.25 ns).
 The other registers of the domain take the reset from the second flop through its clear-to-Q arc, which the timing does not follow, so their assertion is not bounded.
 In shift the pin reaches every register of its domain directly, and the constraints bound it to all of them by 20 ns.
-In signoff-12 sign-off found at least 3.033 ns of slack against the func bounds (recovery from ``ctl_rst_n`` at slow) and 16.053 ns against the shift bound (recovery from ``io_rst_n`` at slow).
+In signoff-13 sign-off found at least 3.122 ns of slack against the func bounds (recovery from ``ctl_rst_n`` at slow) and 16.118 ns against the shift bound (recovery from ``fab_rst_n`` at slow).
 The path from the chip's reset source to the pin is the chip's.
 
 Test
@@ -453,21 +455,21 @@ Hand-off views
 
 ``make handoff`` builds the views for the chip into ``build/handoff/`` from the final database of the flow and its GDS, and reads each of them back.
 They are generated and are not kept in the repository.
-In signoff-12 every view read back.
+In signoff-13 every view read back.
 
 - GDS of the block, with the kit's SRAM layouts merged.
 - LEF abstract with the outline, the 1,720 signal pins and their layers, obstructions on Metal1 to TopMetal1, and the TopMetal1 supply pins.
 - Liberty timing models at the slow, typical and fast corners, for func and for shift (six models).
 - Gate-level Verilog netlist, with and without supply pins, and without fill cells.
-- SPEF at each corner, which is sign-off's own extraction when sign-off's record names the same database, as it did in signoff-12.
-- SDC of func and of shift. Each clock's budgets count from one register, the one nearest the mean arrival over all three corners, which lay at most 1.5 ps from that mean in signoff-12.
+- SPEF at each corner, which is sign-off's own extraction when sign-off's record names the same database, as it did in signoff-13.
+- SDC of func and of shift. Each clock's budgets count from one register, the one nearest the mean arrival over all three corners, which lay at most 6.7 ps from that mean in signoff-13.
 
 The views describe the database that built them.
 
 What sign-off did not check
 ---------------------------
 
-These items were not covered by sign-off in signoff-12, or rest on an abstract or a typical-only model.
+These items were not covered by sign-off in signoff-13, or rest on an abstract or a typical-only model.
 
 =====================  =======================================================================================================
 area                   what was left out
@@ -484,7 +486,7 @@ extraction             The kit's extraction rules are nominal only, so sign-off 
 IR drop                Static only, with ideal supplies along every TopMetal1 pin, at the typical corner with power from a
                        simulation without cell delays (glitch power left out). Each SRAM's current enters at its Metal4
                        supply pins from its abstract. No dynamic drop was analysed.
-power                  130.6 mW at the typical corner only, from the same simulation. This figure is an estimate.
+power                  132.6 mW at the typical corner only, from the same simulation. This figure is an estimate.
 SRAM timing            The fast corner pairs the cells at -40 C with the kit's SRAM model at -55 C, the only fast
                        SRAM model in the kit.
 capture                Not timed, as given in `Test`_.

@@ -467,14 +467,14 @@ Sizes
 figure                                         value
 =============================================  ==============================================================
 cells at synthesis, target                     about 30,000
-cells without buffers, delay cells and ties    46,723 (99,430 with them)
-cell area without buffers                      749,031 um2
+cells without buffers, delay cells and ties    46,922 (99,853 with them)
+cell area without buffers                      752,873 um2
 flops                                          8,393
 SRAM area                                      770,133 um2
 starting utilization                           52%
 =============================================  ==============================================================
 
-The figures are those of the synthesis in signoff-12, and the block misses the size target by 56%.
+The figures are those of the synthesis in signoff-13, and the block misses the size target by 56%.
 The design is register-heavy, with 8,393 flops that take 55% of the cell area, more than half of them holding whole lines in the queue heads, the read path and the merge buffer (synth-1 lists the flops by unit).
 The cells setting of the locked limits, 60,000, is the ceiling of sign-off's size check.
 
@@ -494,6 +494,7 @@ release                                                                commit   
 1.1, built as ECO 1                                                    14956b1        flow variant eco1 on the database of 1.0
 1.2, revision 1.1 with the read, bank, reset and count repairs         415ca32        final database of the flow
 1.3, release 1.2 with scrub errors counted through a fab reset         1957323        final database of the flow
+1.4, release 1.3 with the configuration copy taken between windows    8b1dc12        final database of the flow
 =====================================================================  =============  ==============================================
 
-Releases 1.2 and 1.3 keep the register map of revision 1.1, so their ID also reads 0x4B44_0101.
+Releases 1.2 to 1.4 keep the register map of revision 1.1, so their ID also reads 0x4B44_0101.
