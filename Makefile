@@ -87,8 +87,8 @@ check-floorplan-final: final
 		| tee build/check_floorplan_final.log
 
 # The select loop was rebuilt on registered compare flags. The proof holds the new scheduler equal, at every
-# port and register, to the one before (b39f5e0) with the later slot and mode register repairs made to it in
-# its own terms, and must fail on a copy with one flag loaded wrongly.
+# port and register, to the one before (b39f5e0) with the later slot, mode register and configuration copy
+# repairs made to it in its own terms, and must fail on a copy with one flag loaded wrongly.
 .PHONY: select-equivalence
 FORMAL_WORK = build/formal
 
