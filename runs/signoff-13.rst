@@ -143,6 +143,16 @@ Worst paths from sign-off's timing:
 - hold at fast in func: ``u_queue_head.issue_valid`` to ``u_wdata_ram0`` B_REN (+0.017 ns), and at a DFI output ``dfi_wrdata[314]`` (+0.035 ns);
 - hold in shift at fast: ``u_fab_request.desc_limit[27]`` to the scan input of ``u_fab_return.ret_read_addr[22]`` (+0.058 ns).
 
+``signoff run --release -j 6`` on the same results, at 5c7964c (which adds only ``runs/signoff.csv``) and with the locked limits beside the clone, then passed every release bar in 34 min, with the same mutant counts:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS keady_dmc: 31 passed; not applicable: frozen, rebuilt, levels
+
+``make handoff`` built every view from the final database and read each back, in about 8 min, and the integration notes were measured on this database, this sign-off run and these views.
+
 Not checked
 -----------
 
