@@ -4,24 +4,24 @@ Keady-DMC is the predictable DDR3 memory controller of a four-core avionics SoC.
 It serves one rank of DDR3-1066 x8 devices with 32 data bits and 8 check bits through a DFI 1:4 PHY, takes requests in four criticality classes from a valid/ready fabric port on fab_clk, crosses them to ctl_clk through eight two-port SRAMs, and issues close-page commands in fixed-length windows with refresh credit, ECC scrub and read-modify-write of partial writes.
 Registers are on AHB-Lite, and a 148-bit bus in each direction passes through on io_clk.
 The block is one flat level, `keady_dmc`, in IHP SG13G2, built with OpenROAD-flow-scripts and the project's own Tcl hooks.
-The RTL is revision 1.1 of the register map (ERR_COUNT is cleared by field and ID reads 0x4B44_0101), and the design built from it is release 1.3.
+The RTL is revision 1.1 of the register map (ERR_COUNT is cleared by field and ID reads 0x4B44_0101), and the design built from it is release 1.4.
 
-![routed layout](runs/signoff-12.png)
+![routed layout](runs/signoff-13.png)
 
-The specification is in `doc/plan.rst` (structure, sizes and margins), `doc/interface.rst` (ports, registers and behaviour) and `doc/design_review.rst` (review cases and what covers them). The chip team's reference is `doc/integration.rst`, with every figure from signoff-12's database.
+The specification is in `doc/plan.rst` (structure, sizes and margins), `doc/interface.rst` (ports, registers and behaviour) and `doc/design_review.rst` (review cases and what covers them). The chip team's reference is `doc/integration.rst`, with every figure from signoff-13's database.
 
 ## Status
 
-Release 1.3, the current RTL, is signed off.
-In signoff-12 (runs/signoff-12), `make signoff` in a clean clone with an empty build folder, at the default 8 threads, built every stage and ran sign-off and the project's checks at 1957323. Sign-off gave SIGNOFF PASS with 29 checks passed, and every project check passed. The locked limits were not beside that clone, so its lock check was not applicable. The later commits change only records, documents and the figures of a pending row.
-`signoff run --release -j 6` on the same results, at 444c8d7 (which adds only the recorded figures) and with the locked limits beside the clone, then gave SIGNOFF PASS with 31 checks passed, in 28 min, so release 1.3 is released at 1957323.
-Release 1.2 is commit 415ca32, signed off in signoff-11.
+Release 1.4, the current RTL, is signed off.
+In signoff-13 (runs/signoff-13), `make signoff` in a clean clone with an empty build folder and the locked limits beside it, at the default 8 threads, built every stage at 31644f8 and then ran sign-off and the project's checks at 8b1dc12, which adds only the testbench, a fault and documents and left every stage unchanged by content. Sign-off gave SIGNOFF PASS with 30 checks passed, lock included, and every project check passed. The later commits change only records, documents and the figures of a pending row.
+`signoff run --release -j 6` on the same results, at 5c7964c (which adds only the recorded figures) and with the locked limits beside the clone, then gave SIGNOFF PASS with 31 checks passed, in 34 min, so release 1.4 is released at 8b1dc12.
+Release 1.3 is commit 1957323, signed off in signoff-12, and release 1.2 is commit 415ca32, signed off in signoff-11.
 
 Release 1.1 is ECO 1 on the routed database of revision 1.0, made at 14956b1 (runs/release-1.1-2). Release 1.0 is commit afef839, which was not signed off because its project floorplan check failed.
 
 ## Targets and results
 
-Figures come from signoff-12 (stages and sign-off at 1957323): sign-off's own, and the project's checks where the row names them. Timing is flat, since the design has one level.
+Figures come from signoff-13 (stages at 31644f8, sign-off at 8b1dc12): sign-off's own, and the project's checks where the row names them. Timing is flat, since the design has one level.
 
 | target | specification | result |
 |---|---|---|
@@ -30,32 +30,32 @@ Figures come from signoff-12 (stages and sign-off at 1957323): sign-off's own, a
 | DFI read data to first return-SRAM word, no contention | at most 5 cycles | 4 |
 | bench runs, on RTL and on both netlists from random starts | all pass | 18 of 18 items on RTL; gatesim 24 of 24 |
 | coverage | 90% of lines and branches | 99.82% and 98.94% |
-| mutants | 85% of all, 70% in control logic | 26 of 30, 20 of 20 in control logic |
-| faults planted in the repaired and revised logic | each fails a check | 11 of 11 fail the bench |
-| cells at synthesis | about 30,000 | 46,723 without buffers, delay cells and ties (99,430 with them), a miss of 56%, because the design is register-heavy: its 8,393 flops take 55% of the cell area, more than half of them holding whole lines in the queue heads, the read path and the merge buffer (runs/synth-1) |
-| starting utilization and outline | 52%, about 2.5:1, long side south, frozen outline | 52.31% (cells 749,031 um2, macros 770,133 um2), die 2715.84 x 1099.98 um (2.987 mm2) |
-| setup, slow, typical and fast, both modes | met | +0.185 ns at slow in func (u_merge_buffer.entry_state[3] to u_scheduler.bank_met[55]), +2.132 at typical, +2.682 at fast; shift +16.053 ns at slow |
-| hold, slow, typical and fast, both modes | met | +0.028 ns at fast in func (u_read_path.ret_write_data[5] to u_return_ram0 A_DIN[5]; +0.051 ns at the DFI output dfi_wrdata[132]), +0.157 at slow, +0.098 at typical; shift +0.023 ns at fast (u_config_sync.status_shadow[64] to u_config_sync.status_fab[64]) |
-| command-select loop in one ctl_clk cycle | met | +0.185 ns at slow (`make loop-report`, on sign-off's parasitics), no hold cell on it |
-| clock insertion and skew per domain, SRAM pins included | 2.7 ns and 0.6 ns | slow, func: ctl_clk 2.279 / 0.480, fab_clk 2.342 / 0.468, io_clk 1.852 / 0.116 ns; shift: scan_clk 2.475 / 0.468 ns (1.638 / 0.335 at typical), from `make clock-report` |
-| clock-pin slew at typical | at most 150 ps | 115.6 ps at worst (sign-off's clocks check) |
-| SRAM clock pins at the register mean | within 0.1 ns (plan, R19) | -0.039 to +0.343 ns from the ctl_clk mean, -0.053 to +0.155 ns from the fab_clk mean, at slow; a miss, listed in `signoff/pending` |
-| slew, capacitance, fanout, port buffers | within limits | none over (worst SRAM input 0.512 ns against 0.595 at slow); every switching port buffered |
-| hold buffers | under 8% of standard-cell area | 1.03% (770 cells), `make hold-report` |
-| static IR drop | under 3% per rail | VDD 0.225%, VSS 0.406%, fed over every TopMetal1 pin shape |
+| mutants | 85% of all, 70% in control logic | 26 of 30, 19 of 20 in control logic |
+| faults planted in the repaired and revised logic | each fails a check | 12 of 12 fail the bench |
+| cells at synthesis | about 30,000 | 46,922 without buffers, delay cells and ties (99,853 with them), a miss of 56%, because the design is register-heavy: its 8,393 flops take 55% of the cell area, more than half of them holding whole lines in the queue heads, the read path and the merge buffer (runs/synth-1) |
+| starting utilization and outline | 52%, about 2.5:1, long side south, frozen outline | 52.44% (cells 752,873 um2, macros 770,133 um2), die 2715.84 x 1099.98 um (2.987 mm2) |
+| setup, slow, typical and fast, both modes | met | +0.289 ns at slow in func (u_merge_buffer.entry_state[2] to u_scheduler.bank_met[27]), +2.142 at typical, +2.713 at fast; shift +16.118 ns at slow |
+| hold, slow, typical and fast, both modes | met | +0.017 ns at fast in func (u_queue_head.issue_valid to u_wdata_ram0 B_REN; +0.035 ns at the DFI output dfi_wrdata[314]), +0.135 at slow, +0.077 at typical; shift +0.058 ns at fast (u_fab_request.desc_limit[27] to the scan input of u_fab_return.ret_read_addr[22]) |
+| command-select loop in one ctl_clk cycle | met | +0.289 ns at slow (`make loop-report`, on sign-off's parasitics), no hold cell on it |
+| clock insertion and skew per domain, SRAM pins included | 2.7 ns and 0.6 ns | slow, func: ctl_clk 2.228 / 0.419, fab_clk 2.358 / 0.435, io_clk 1.848 / 0.078 ns; shift: scan_clk 2.492 / 0.522 ns (1.638 / 0.368 at typical), from `make clock-report` |
+| clock-pin slew at typical | at most 150 ps | 81.1 ps at worst (sign-off's clocks check) |
+| SRAM clock pins at the register mean | within 0.1 ns (plan, R19) | -0.131 to +0.182 ns from the ctl_clk mean, -0.052 to +0.207 ns from the fab_clk mean, at slow; a miss, listed in `signoff/pending` |
+| slew, capacitance, fanout, port buffers | within limits | none over (worst SRAM input 0.479 ns against 0.595 at slow); every switching port buffered |
+| hold buffers | under 8% of standard-cell area | 1.02% (765 cells), `make hold-report` |
+| static IR drop | under 3% per rail | VDD 0.183%, VSS 0.265%, fed over every TopMetal1 pin shape |
 | routing, DRC, LVS | clean | no router violation, no open or short; drc (862 rules) and lvs pass (the SRAMs as black boxes, density not checked by sign-off) |
 | antennas | none | none |
 | scan | 16 chains flushed on the final netlist | 16 of 16, 8,393 flops (`make scan-sim`) |
 | no control output unknown after reset | none | none (`make xcheck`) |
 | configuration shadow never loaded while fab_rst_n is low | proof | proved by k-induction, and the proof fails on the decoded enable (`make config-shadow-proof`) |
 | equivalence | final netlist equal to the RTL's synthesis | equiv and rtl pass |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all read back (`make handoff` from signoff-12's final database, about 8 min): GDS of 2715.84 x 1099.98 um with the eight SRAM layouts, LEF with 1,720 signal pins (Metal2 1,126, Metal3 594) and TopMetal1 supply pins (VDD 105, VSS 108), six Liberty models, each written in a session of its own (func 2,424 arcs, shift 2,468; mean clock to output at slow, typical and fast 2.845, 1.830 and 1.252 ns in func), netlists with and without supplies (73,673 instances), SPEF at three corners (74,263 nets annotated), SDC of both modes |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all read back (`make handoff` from signoff-13's final database, about 8 min): GDS of 2715.84 x 1099.98 um with the eight SRAM layouts, LEF with 1,720 signal pins (Metal2 1,126, Metal3 594) and TopMetal1 supply pins (VDD 105, VSS 108), six Liberty models, each written in a session of its own (func 2,424 arcs, shift 2,468; mean clock to output at slow, typical and fast 2.857, 1.845 and 1.267 ns in func), netlists with and without supplies (73,791 instances), SPEF at three corners (74,456 nets annotated), SDC of both modes |
 
 ## Closed and open
 
 Closed:
 
-- The specification, the interface document and the integration notes, whose figures come from signoff-12's final database, its sign-off run and the project's checks on that database. The interface gives the behaviour of the read path, the bank timer, the fab reset and the error counts, the lowest value of each timing field, and the flow-control figures.
+- The specification, the interface document and the integration notes, whose figures come from signoff-13's final database, its sign-off run and the project's checks on that database. The interface gives the behaviour of the read path, the bank timer, the fab reset and the error counts, the lowest value of each timing field, and the flow-control figures.
 - Two Murphi models of request ordering across classes, the merge buffer and scrub (`make model`, outside CI), each shown to fail on planted faults (`make model-faults`).
 - The whole RTL at full size, one module per file, with the eight SRAMs, clock gates, clock muxes and synchronizers behind wrappers, and revision 1.1's register rule.
 - Read data with a PHY read latency from 4 to 16 phases, different for each read: the read path keeps a burst that starts in the cycle that ends the previous one, and the scheduler credits the two decoded-line slots from the latest arrival against the earliest (streams, at latencies alternating 16 and 10 phases and random latencies from 4 to 16).
@@ -65,23 +65,25 @@ Closed:
 - The error counts restart when the ctl side sees a fab reset, and the fab side adds every snapshot from the reset on, so every error found after the reset ends is counted and sets its INT_STATUS bit. resets_fab checks this over eight fab resets amid scrub errors, and fails on the RTL before the mend.
 - A scrub read in flight at a fab reset counts its error and logs an uncorrectable line in ERR_ADDR, while the reset still drops its data. resets_fab checks this over eight more fab resets timed on a scrub ACT, with 5 to 10 corrected and 4 uncorrectable scrub errors in flight at seeds 1 to 11, and fails at seeds 1 to 5 on the RTL before the mend.
 - Reads whose windows start in consecutive ctl_clk cycles after a fab reset alone each return their own line (resets_fab, WINDOW 4 and TRCD 3 over eight fab resets).
-- Each repair reverted, and each case of the ERR_COUNT rule, is a `[[fault]]` of `signoff/keady_dmc.toml` that must fail the bench, and sign-off's faults check passed 11 of 11.
+- A configuration copy is taken only in a cycle in which no window can be chosen, so every window runs with one set of timing values. streams changes TRCD (15 and 6, 12 and 6, 9 and 7, both ways) while requests are on their way, over 13 offsets from the TIMING0 write and the three clock alignments, and fails at seeds 1 to 5 on the RTL before the mend (a read returning another line's data); a scratch copy of the bench also showed the tWTR and read-to-write breaks there.
+- Each repair reverted, and each case of the ERR_COUNT rule, is a `[[fault]]` of `signoff/keady_dmc.toml` that must fail the bench, and sign-off's faults check passed 12 of 12.
 - The func SDC's comment on the reset bounds says that they reach only the two synchronizer flops of each reset.
 - The flow takes rebuffer chains out after every repair, at placement, with the trees built and at global route, with one procedure (`flow/rebuffer_chains.tcl`), and balances early sinks to at most 0.4 ns after each clock's mean. Global placement runs at a step coefficient of 1.04 and without its routability mode.
-- The layout and sign-off of release 1.3 in signoff-12, of release 1.2 in signoff-11, and of release 1.1 (runs/release-1.1-2).
-- CI (`bash .ci/run`): sign-off's lock, design, bench, coverage and mutants checks beside the flow through placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; sign-off's early checks on the placed database; sign-off's structure, size and crossings checks on the placed netlist; the floorplan check; and the placed slack of each clock and of the select loop against 5% of the period. CI passed at 1957323 in a clean clone with an empty HOME: 6 passed, none listed.
+- The layout and sign-off of release 1.4 in signoff-13, of release 1.3 in signoff-12, of release 1.2 in signoff-11, and of release 1.1 (runs/release-1.1-2).
+- CI (`bash .ci/run`): sign-off's lock, design, bench, coverage and mutants checks beside the flow through placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; sign-off's early checks on the placed database; sign-off's structure, size and crossings checks on the placed netlist; the floorplan check; and the placed slack of each clock and of the select loop against 5% of the period. CI passed at 5c7964c (release 1.4 with its recorded figures) in a clean clone with an empty HOME: 6 passed, none listed, in 36 min beside the release run.
 
 Open:
 
 - At power-up both resets must be held low together (F2), as the interface requires.
 - The size target of about 30,000 cells is missed by 56% (see Targets and results).
-- The SRAM clock pins of ctl_clk land up to 0.343 ns after the register mean and those of fab_clk up to 0.155 ns, against the plan's 0.1 ns (R19, `signoff/pending`). Skew and hold with these pins included are met.
+- The SRAM clock pins of ctl_clk land from 0.131 ns before to 0.182 ns after the register mean and those of fab_clk up to 0.207 ns after it, against the plan's 0.1 ns (R19, `signoff/pending`). Skew and hold with these pins included are met.
 - Clock nets are routed on the default rule (`signoff/pending`).
-- Mutant survivors of the current draw, none in control logic: an inverted SRAM write clock, which no zero-delay simulation can see; the configuration request synchronizer without reset, which a reset of the minimum length flushes; init_done stuck at 1 in refresh_due, which is equivalent since the refresh credit stays 0 before initialization; and config_start inverted in the CONFIG_BUSY term, which the other terms of CONFIG_BUSY cover except when a ctl reset meets a write in one cycle.
+- Mutant survivors of the current draw: `!config_valid` stuck at 0 in the configuration apply, in control logic, which is equivalent by reasoning (not by proof), since while no copy is valid DRAM initialization has not finished and the scheduler is idle, so the copy is allowed anyway; an inverted SRAM write clock, which no zero-delay simulation can see; the configuration request synchronizer without reset, which a reset of the minimum length flushes; init_done stuck at 1 in refresh_due, which is equivalent since the refresh credit stays 0 before initialization; and config_start inverted in the CONFIG_BUSY term, which the other terms of CONFIG_BUSY cover except when a ctl reset meets a write in one cycle.
 - `make regs-clear-check` reads the RTL. The final netlist is held equal to the RTL by sign-off's equivalence check, which compares function, not structure.
 - Errors found after the last status renewal before a ctl reset are not counted, as the interface says.
-- With MERGE_DEPTH 6, which the plan allows and checks at 2 only, the partial run fails with 11 scoreboard errors (a DRAM write of line 0x003adf1 that no pending write predicts), on the RTL before and after the scrub repair alike. The cause has not been looked for. MERGE_DEPTH 2 is the configuration that is built and signed off.
-- Weaknesses: hold at fast has 0.023 ns of margin in shift (u_config_sync.status_shadow[64] to u_config_sync.status_fab[64]), 0.028 ns in func at an SRAM data pin and 0.051 ns at a DFI output; the ECO stage has no rebuffer-chain removal; late tree leaves beyond a clock's reference are left to the ECO stage; detailed routing is not repeatable to the via between builds at different commits; the loop scripts count every path into a scheduler register as the loop.
+- With MERGE_DEPTH 6, which the plan allows and checks at 2 only, the partial run fails with 11 scoreboard errors (a DRAM write of line 0x003adf1 that no pending write predicts), on every RTL it was run on, the current one included (streams passes there). The cause has not been looked for. MERGE_DEPTH 2 is the configuration that is built and signed off.
+- With the copy taken only where no window can be chosen, a copy that arrives in the cycle that chooses a window waits for that window's busy count, and no window starts meanwhile (about 90 DRAM clocks in the bench). No check bounds this delay. The bench cannot see from its ports whether a TRCD round reached that cycle; that the swept rounds reach it was seen only in a scratch copy of the bench.
+- Weaknesses: hold at fast has 0.017 ns of margin in func at an SRAM read enable (u_queue_head.issue_valid to u_wdata_ram0 B_REN), 0.035 ns at a DFI output (dfi_wrdata[314]) and 0.058 ns in shift; the ECO stage has no rebuffer-chain removal; late tree leaves beyond a clock's reference are left to the ECO stage; detailed routing is not repeatable to the via between builds at different commits; the loop scripts count every path into a scheduler register as the loop.
 
 ## Use
 
@@ -109,7 +111,7 @@ The tools are those of the machine image: `signoff`, OpenROAD and ORFS (`$FLOW_H
 | `make regs-clear-check` | structural check of the RTL that the fab reset reaches CTRL, TIMING0 to TIMING2, INIT and SCRUB only through flops, and its bad case with the clear select formed from the fab reset |
 | `make check-floorplan-final` | the floorplan check on the final database |
 | `make handoff`, `make handoff-bad` | the views for the chip in `build/handoff` from the final database (GDS, LEF, Liberty per corner and mode, netlists, SPEF, SDC), each read back, and the read-back of a damaged copy |
-| `make select-equivalence` | the k-induction proof that the flag-based select loop equals the scheduler of b39f5e0 with the same slot and mode-register repairs, and its bad case |
+| `make select-equivalence` | the k-induction proof that the flag-based select loop equals the scheduler of b39f5e0 with the same slot, mode-register and configuration-copy repairs, and its bad case |
 | `make layout-image` | the routed layout picture (needs xvfb) |
 | `make model`, `make model-faults` | the Murphi ordering models (needs the Debian package rumur) |
 
