@@ -11,7 +11,7 @@ SIGNOFF_JOBS ?= 4
 all: ci
 
 help:
-	@echo "make ci          CI: lock, design, bench, mutants, flow through placement, early sign-off, floorplan check"
+	@echo "make ci          CI: lock, design, bench, mutants, flow through placement, early sign-off, floorplan check, antenna cases"
 	@echo "make function    lock, design, bench, coverage and mutants checks of the sign-off command"
 	@echo "make place       synthesis, floorplan and placement (flow/flow.mk)"
 	@echo "make cts         clock trees, with setup and hold repair after them"
@@ -32,6 +32,8 @@ help:
 	@echo "make select-equivalence  k-induction proof that the select loop's flags keep the scheduler of b39f5e0"
 	@echo "make config-shadow-proof  proof that a fab reset never loads the configuration shadow"
 	@echo "make regs-clear-check  the fab reset reaches the six configuration registers only through flops"
+	@echo "make antenna-check  antennas in the final GDS with the SRAMs' own wire and gates, by a stricter deck"
+	@echo "make antenna-check-cases  that check on a bare wire at an SRAM input (must fail) and with a diode"
 
 # rtl lint
 lint:
@@ -60,20 +62,24 @@ placed-logic: place
 check-place-timing: place
 	openroad -exit -no_init -threads 1 scripts/check_place_timing.tcl 2>&1 | tee build/check_place_timing.log
 
-ci: function place early placed-logic check-floorplan check-place-timing
+ci: function place early placed-logic check-floorplan check-place-timing antenna-check-cases
 
 # full sign-off from the final database, and beside it the project's checks of the targets that the
 # command does not measure; every step runs, and any failure fails the whole
 SIGNOFF_CHECKS = scan-sim xcheck clock-report hold-report loop-report check-floorplan-final config-shadow-proof \
-	regs-clear-check
+	regs-clear-check antenna-check-cases
 
 signoff: final
 	@mkdir -p build/signoff; failed=""; \
 	$(MAKE) --no-print-directory signoff-run > build/signoff/full.log 2>&1 & \
 	run=$$!; \
+	$(MAKE) --no-print-directory antenna-check > build/signoff/antenna.log 2>&1 & \
+	antenna=$$!; \
 	for step in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	wait $$antenna || failed="$$failed antenna-check"; \
+	grep -h '^antenna-check' build/signoff/antenna.log | tail -n 12; \
 	wait $$run || failed="$$failed signoff-run"; \
 	tail -n 3 build/signoff/full.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
@@ -81,6 +87,28 @@ signoff: final
 
 signoff-run: final
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full
+
+# antennas in the GDS, with the wire and gates inside the SRAMs, by a stricter copy of the kit's deck
+# (scripts/antenna_check.sh); the deck reads the whole layout flat and took about 40 minutes. Its own test
+# builds an SRAM with a bare Metal2 wire on one input, which must fail, and the same wire joined to a diode
+# on Metal1, which must pass.
+.PHONY: antenna-check antenna-check-cases
+ANTENNA_DIR = build/antenna
+ANTENNA_THREADS ?= 4
+
+antenna-check: final
+	scripts/antenna_check.sh $(FLOW_RESULTS)/6_final.gds $(TOP) $(ANTENNA_DIR)/final $(ANTENNA_THREADS) \
+		$(FLOW_RESULTS)/6_final.def
+
+antenna-check-cases:
+	$${PYTHON_EXE:-python3} tests/cases/antenna_cases.py $(ANTENNA_DIR)/cases
+	@status=0; scripts/antenna_check.sh $(ANTENNA_DIR)/cases/antenna_bad.gds antenna_case $(ANTENNA_DIR)/cases/bad 2 \
+		|| status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'FAIL: 2 gates over a limit' $(ANTENNA_DIR)/cases/bad/antenna_report.txt; then \
+		echo "antenna-check-cases: the check passed an SRAM input with a bare wire"; exit 1; \
+	fi
+	scripts/antenna_check.sh $(ANTENNA_DIR)/cases/antenna_good.gds antenna_case $(ANTENNA_DIR)/cases/good 2
+	@echo "antenna-check-cases: the check failed the bare wire and passed the wire with a diode, as it must"
 
 check-floorplan-final: final
 	FLOW_DATABASE=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl 2>&1 \
