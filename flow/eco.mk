@@ -2,7 +2,7 @@
 # The ECO reads the router's own database (5_3_fillcell.odb, which ORFS copies to 5_route.odb) and its
 # result replaces 5_route.odb, so that ORFS's final stage, its extraction and the GDS take the repaired
 # design without change. A second run starts again from the router's database, never from its own output.
-ECO_INPUTS = flow/eco.mk flow/eco.tcl flow/eco_edits.tcl
+ECO_INPUTS = flow/eco.mk flow/eco.tcl flow/eco_edits.tcl flow/macro_diodes.tcl
 
 # Slow and fast parasitics are scaled to the kit's corner decks, so the margins cover only the new nets,
 # which are timed without wires until they are routed.

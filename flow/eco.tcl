@@ -184,6 +184,12 @@ foreach net $released {
   $net setDoNotTouch 0
 }
 
+# antenna diodes at the SRAM inputs and gates that the edits and repairs put on new nets
+# (flow/macro_diodes.tcl); they are legalized with the other new cells
+source [file join [file dirname $::eco_script] macro_diodes.tcl]
+protect_macro_pins
+global_connect
+
 # legalization of new and resized cells
 set step_start [clock seconds]
 set locked {}

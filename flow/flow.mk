@@ -15,7 +15,7 @@ FLOORPLAN_INPUTS = flow/floorplan_size.tcl flow/floorplan.tcl flow/pins.tcl flow
 PLACE_INPUTS = flow/scan_stitch.tcl flow/stage_checks.tcl flow/check_place_stage.tcl flow/io_buffers.tcl flow/place_repair.tcl flow/rebuffer_chains.tcl \
 	flow/backend.mk
 CTS_INPUTS = flow/backend.mk flow/cts_repair.tcl flow/rebuffer_chains.tcl
-ROUTE_INPUTS = flow/backend.mk flow/route_prepare.tcl flow/route_repair.tcl flow/rebuffer_chains.tcl
+ROUTE_INPUTS = flow/backend.mk flow/route_prepare.tcl flow/route_repair.tcl flow/rebuffer_chains.tcl flow/macro_diodes.tcl
 FINAL_INPUTS = flow/backend.mk
 
 # A stage runs again only when the content of its inputs or of an earlier stage changes. Otherwise its

@@ -49,6 +49,12 @@ foreach net [$block getNets] {
 }
 utl::report "io nets released: $released, dont_touch nets left: $held"
 
+# antenna diodes at the SRAMs (flow/macro_diodes.tcl), ahead of the flow's antenna repair
+source $::env(FLOW_ROOT)/flow/macro_diodes.tcl
+global_route -start_incremental
+protect_macro_pins_placed
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_macro_diodes.rpt
+
 # antennas with margin
 # Three rounds of repair after detailed routing left four nets over the Metal3 ratio, since the detailed
 # routes run longer than the global ones. The global route is repaired again with a margin of 30%.
