@@ -397,6 +397,11 @@ Every SRAM has its signal pins on its bottom edge in the kit's view, so the orie
 Rows of three have end gaps of 160 um, and the inner gaps take the rest of the width.
 Standard-cell rows stop 10 um from each macro, and a hard blockage widens that to 20 um on the pin edge.
 That leaves 60.5 um of rows in the io corridor and 86.9 um in the read channel.
+
+Each SRAM input has an antenna diode (sg13g2_antennanp) at the nearest free site beyond the 20 um band, and each gate that an SRAM output drives has one beside it.
+The wire inside the macro counts toward the antenna ratio of these nets, but sign-off's antenna check sees the macro only through its LEF.
+The LEF gives an input up to 16.4 um2 of Metal2 inside the macro on 0.2 um2 of gate, which is 41% of the kit's cumulative limit of 200 before any wire of the block.
+The final GDS is therefore also checked with a stricter copy of the kit's antenna deck, in which a diode or a driver protects a gate only through the metals that join it.
 DFI pins are on the south edge, fab and AHB pins, scan and test on the north edge, and the io buses on the west and east edges between the write-data row and the return row.
 Each clock and reset enters on the side of its source.
 
