@@ -17,6 +17,10 @@ In signoff-13 (runs/signoff-13), `make signoff` in a clean clone with an empty b
 `signoff run --release -j 6` on the same results, at 5c7964c (which adds only the recorded figures) and with the locked limits beside the clone, then gave SIGNOFF PASS with 31 checks passed, in 34 min, so release 1.4 is released at 8b1dc12.
 Release 1.3 is commit 1957323, signed off in signoff-12, and release 1.2 is commit 415ca32, signed off in signoff-11.
 
+Release 1.4's layout (signoff-13) passes sign-off's antenna check, which sees an SRAM only through its LEF. Counted in the GDS with the wire and gates inside the macros, and with a diode or driver protecting a gate only through the metals that join it, its SRAM input nets can break the kit's limit of 200.
+The flow (2a322b8) therefore puts an antenna diode at every SRAM input, at the nearest free site beyond the 20 um keep-out band, and one beside every gate that an SRAM output drives (`flow/macro_diodes.tcl`), and `make antenna-check` judges the final GDS with a stricter copy of the kit's antenna deck (f8a918d).
+The layout of 9cb03b6, built with these diodes, is not signed off yet: its `make signoff` run was still going when this README was written, and the figures in Targets and results are still those of signoff-13.
+
 Release 1.1 is ECO 1 on the routed database of revision 1.0, made at 14956b1 (runs/release-1.1-2). Release 1.0 is commit afef839, which was not signed off because its project floorplan check failed.
 
 ## Targets and results
@@ -44,7 +48,7 @@ Figures come from signoff-13 (stages at 31644f8, sign-off at 8b1dc12): sign-off'
 | hold buffers | under 8% of standard-cell area | 1.02% (765 cells), `make hold-report` |
 | static IR drop | under 3% per rail | VDD 0.183%, VSS 0.265%, fed over every TopMetal1 pin shape |
 | routing, DRC, LVS | clean | no router violation, no open or short; drc (862 rules) and lvs pass (the SRAMs as black boxes, density not checked by sign-off) |
-| antennas | none | none |
+| antennas | none | none by sign-off's check in signoff-13; with the SRAMs' own wire counted (`make antenna-check`), signoff-13's layout was not measured, and the layout of 9cb03b6 is being measured |
 | scan | 16 chains flushed on the final netlist | 16 of 16, 8,393 flops (`make scan-sim`) |
 | no control output unknown after reset | none | none (`make xcheck`) |
 | configuration shadow never loaded while fab_rst_n is low | proof | proved by k-induction, and the proof fails on the decoded enable (`make config-shadow-proof`) |
@@ -74,6 +78,7 @@ Closed:
 
 Open:
 
+- Antennas at the SRAM pins with the macros' own wire counted: the diodes are in the flow, and the stricter check of the GDS (`make antenna-check`) and sign-off of the layout built with them had not finished when this README was written.
 - At power-up both resets must be held low together (F2), as the interface requires.
 - The size target of about 30,000 cells is missed by 56% (see Targets and results).
 - The SRAM clock pins of ctl_clk land from 0.131 ns before to 0.182 ns after the register mean and those of fab_clk up to 0.207 ns after it, against the plan's 0.1 ns (R19, `signoff/pending`). Skew and hold with these pins included are met.
@@ -109,6 +114,7 @@ The tools are those of the machine image: `signoff`, OpenROAD and ORFS (`$FLOW_H
 | `make loop-report`, `make loop-report-bad` | setup slack of the command-select loop on the routed database at the slow corner in both modes, with the hold cells on its paths, and the same with delay cells added to the loop |
 | `make config-shadow-proof` | k-induction proof that no fab_clk edge with fab_rst_n low loads the configuration shadow, and its bad case with the load enable decoded from the copy state |
 | `make regs-clear-check` | structural check of the RTL that the fab reset reaches CTRL, TIMING0 to TIMING2, INIT and SCRUB only through flops, and its bad case with the clear select formed from the fab reset |
+| `make antenna-check`, `make antenna-check-cases` | the final GDS judged by a stricter copy of the kit's antenna deck, with the SRAMs' own wire and gates and with a diode or driver protecting a gate only through the metals that join it (about 40 min, beside sign-off in `make signoff`), and the same check on an SRAM with a bare 200 um wire at one input, which must fail, and with a diode joined to that wire, which must pass |
 | `make check-floorplan-final` | the floorplan check on the final database |
 | `make handoff`, `make handoff-bad` | the views for the chip in `build/handoff` from the final database (GDS, LEF, Liberty per corner and mode, netlists, SPEF, SDC), each read back, and the read-back of a damaged copy |
 | `make select-equivalence` | the k-induction proof that the flag-based select loop equals the scheduler of b39f5e0 with the same slot, mode-register and configuration-copy repairs, and its bad case |
