@@ -19,7 +19,7 @@ Release 1.3 is commit 1957323, signed off in signoff-12, and release 1.2 is comm
 
 Release 1.4's layout (signoff-13) passes sign-off's antenna check, which sees an SRAM only through its LEF. Counted in the GDS with the wire and gates inside the macros, and with a diode or driver protecting a gate only through the metals that join it, its SRAM input nets can break the kit's limit of 200.
 The flow (2a322b8) therefore puts an antenna diode at every SRAM input, at the nearest free site beyond the 20 um keep-out band, and one beside every gate that an SRAM output drives (`flow/macro_diodes.tcl`), and `make antenna-check` judges the final GDS with a stricter copy of the kit's antenna deck (f8a918d).
-The layout of 9cb03b6, built with these diodes, is not signed off yet: its `make signoff` run was still going when this README was written, and the figures in Targets and results are still those of signoff-13.
+The layout of 9cb03b6, built with these diodes (runs/signoff-14), is not signed off: its stricter antenna check fails on one net, and its sign-off run was still going when this README was written, so the figures in Targets and results, other than the antennas row, are still those of signoff-13.
 
 Release 1.1 is ECO 1 on the routed database of revision 1.0, made at 14956b1 (runs/release-1.1-2). Release 1.0 is commit afef839, which was not signed off because its project floorplan check failed.
 
@@ -48,7 +48,7 @@ Figures come from signoff-13 (stages at 31644f8, sign-off at 8b1dc12): sign-off'
 | hold buffers | under 8% of standard-cell area | 1.02% (765 cells), `make hold-report` |
 | static IR drop | under 3% per rail | VDD 0.183%, VSS 0.265%, fed over every TopMetal1 pin shape |
 | routing, DRC, LVS | clean | no router violation, no open or short; drc (862 rules) and lvs pass (the SRAMs as black boxes, density not checked by sign-off) |
-| antennas | none | none by sign-off's check in signoff-13; with the SRAMs' own wire counted (`make antenna-check`), signoff-13's layout was not measured, and the layout of 9cb03b6 is being measured |
+| antennas | none | none by sign-off's check in signoff-13; with the SRAMs' own wire counted (`make antenna-check`), the layout of 9cb03b6 (runs/signoff-14) has no SRAM net over 200 and one net of the block's logic at 201 on Metal4 (u_fab_return.capture_data[43]), a miss listed as `antenna_check` in `signoff/pending`; a rebuild of 1a88767 had 8 nets over, up to 265 on Metal3 at u_return_ram0 |
 | scan | 16 chains flushed on the final netlist | 16 of 16, 8,393 flops (`make scan-sim`) |
 | no control output unknown after reset | none | none (`make xcheck`) |
 | configuration shadow never loaded while fab_rst_n is low | proof | proved by k-induction, and the proof fails on the decoded enable (`make config-shadow-proof`) |
@@ -78,7 +78,7 @@ Closed:
 
 Open:
 
-- Antennas at the SRAM pins with the macros' own wire counted: the diodes are in the flow, and the stricter check of the GDS (`make antenna-check`) and sign-off of the layout built with them had not finished when this README was written.
+- Antennas with the macros' own wire counted (`make antenna-check`, runs/signoff-14): every SRAM input and every gate that an SRAM output drives is within the limit, and one net of the block's logic, at two gates of u_fab_return.capture_data[43], is at 201 on Metal4 against 200 (`antenna_check` in `signoff/pending`). OpenROAD's antenna check, from which the flow repairs, finds nothing on it. The check names a standard-cell gate only by its cell and place.
 - At power-up both resets must be held low together (F2), as the interface requires.
 - The size target of about 30,000 cells is missed by 56% (see Targets and results).
 - The SRAM clock pins of ctl_clk land from 0.131 ns before to 0.182 ns after the register mean and those of fab_clk up to 0.207 ns after it, against the plan's 0.1 ns (R19, `signoff/pending`). Skew and hold with these pins included are met.
