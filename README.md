@@ -6,7 +6,7 @@ Registers are on AHB-Lite, and a 148-bit bus in each direction passes through on
 The block is one flat level, `keady_dmc`, in IHP SG13G2, built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 The RTL is revision 1.1 of the register map (ERR_COUNT is cleared by field and ID reads 0x4B44_0101), and the design built from it is release 1.4.
 
-![routed layout](runs/signoff-13.png)
+![routed layout](runs/signoff-14.png)
 
 The specification is in `doc/plan.rst` (structure, sizes and margins), `doc/interface.rst` (ports, registers and behaviour) and `doc/design_review.rst` (review cases and what covers them). The chip team's reference is `doc/integration.rst`, with every figure from signoff-13's database.
 
@@ -19,13 +19,14 @@ Release 1.3 is commit 1957323, signed off in signoff-12, and release 1.2 is comm
 
 Release 1.4's layout (signoff-13) passes sign-off's antenna check, which sees an SRAM only through its LEF. Counted in the GDS with the wire and gates inside the macros, and with a diode or driver protecting a gate only through the metals that join it, its SRAM input nets can break the kit's limit of 200.
 The flow (2a322b8) therefore puts an antenna diode at every SRAM input, at the nearest free site beyond the 20 um keep-out band, and one beside every gate that an SRAM output drives (`flow/macro_diodes.tcl`), and `make antenna-check` judges the final GDS with a stricter copy of the kit's antenna deck (f8a918d).
-The layout of 9cb03b6, built with these diodes (runs/signoff-14), is not signed off: its stricter antenna check fails on one net, and its sign-off run was still going when this README was written, so the figures in Targets and results, other than the antennas row, are still those of signoff-13.
+In signoff-14 (runs/signoff-14), the layout with these diodes, built from a build folder that was empty at the start, at the default 8 threads, every stage at 2a322b8, `make signoff` at 9cb03b6 (which adds only a paragraph of the plan) with the locked limits beside the checkout gave SIGNOFF PASS with 30 checks passed, lock included, and every project check passed except `make antenna-check`, which finds no SRAM net over the limit and one net of the block's logic at 201 on Metal4 against 200 (`antenna_check` in `signoff/pending`).
+That layout is therefore not released, and no release run and no `make handoff` were made from it. Release 1.4 stays the released design, and its layout has the SRAM antenna faults.
 
 Release 1.1 is ECO 1 on the routed database of revision 1.0, made at 14956b1 (runs/release-1.1-2). Release 1.0 is commit afef839, which was not signed off because its project floorplan check failed.
 
 ## Targets and results
 
-Figures come from signoff-13 (stages at 31644f8, sign-off at 8b1dc12): sign-off's own, and the project's checks where the row names them. Timing is flat, since the design has one level.
+Figures come from signoff-14 (stages at 2a322b8, sign-off at 9cb03b6): sign-off's own, and the project's checks where the row names them, except the hand-off row, which is signoff-13's. Timing is flat, since the design has one level.
 
 | target | specification | result |
 |---|---|---|
@@ -38,17 +39,17 @@ Figures come from signoff-13 (stages at 31644f8, sign-off at 8b1dc12): sign-off'
 | faults planted in the repaired and revised logic | each fails a check | 12 of 12 fail the bench |
 | cells at synthesis | about 30,000 | 46,922 without buffers, delay cells and ties (99,853 with them), a miss of 56%, because the design is register-heavy: its 8,393 flops take 55% of the cell area, more than half of them holding whole lines in the queue heads, the read path and the merge buffer (runs/synth-1) |
 | starting utilization and outline | 52%, about 2.5:1, long side south, frozen outline | 52.44% (cells 752,873 um2, macros 770,133 um2), die 2715.84 x 1099.98 um (2.987 mm2) |
-| setup, slow, typical and fast, both modes | met | +0.289 ns at slow in func (u_merge_buffer.entry_state[2] to u_scheduler.bank_met[27]), +2.142 at typical, +2.713 at fast; shift +16.118 ns at slow |
-| hold, slow, typical and fast, both modes | met | +0.017 ns at fast in func (u_queue_head.issue_valid to u_wdata_ram0 B_REN; +0.035 ns at the DFI output dfi_wrdata[314]), +0.135 at slow, +0.077 at typical; shift +0.058 ns at fast (u_fab_request.desc_limit[27] to the scan input of u_fab_return.ret_read_addr[22]) |
-| command-select loop in one ctl_clk cycle | met | +0.289 ns at slow (`make loop-report`, on sign-off's parasitics), no hold cell on it |
-| clock insertion and skew per domain, SRAM pins included | 2.7 ns and 0.6 ns | slow, func: ctl_clk 2.228 / 0.419, fab_clk 2.358 / 0.435, io_clk 1.848 / 0.078 ns; shift: scan_clk 2.492 / 0.522 ns (1.638 / 0.368 at typical), from `make clock-report` |
-| clock-pin slew at typical | at most 150 ps | 81.1 ps at worst (sign-off's clocks check) |
-| SRAM clock pins at the register mean | within 0.1 ns (plan, R19) | -0.131 to +0.182 ns from the ctl_clk mean, -0.052 to +0.207 ns from the fab_clk mean, at slow; a miss, listed in `signoff/pending` |
-| slew, capacitance, fanout, port buffers | within limits | none over (worst SRAM input 0.479 ns against 0.595 at slow); every switching port buffered |
-| hold buffers | under 8% of standard-cell area | 1.02% (765 cells), `make hold-report` |
-| static IR drop | under 3% per rail | VDD 0.183%, VSS 0.265%, fed over every TopMetal1 pin shape |
+| setup, slow, typical and fast, both modes | met | +0.212 ns at slow in func (u_merge_buffer.entry_state[2] to u_scheduler.bank_met[27]), +2.144 at typical, +2.714 at fast; shift +16.115 ns at slow |
+| hold, slow, typical and fast, both modes | met | +0.027 ns at fast in func (u_fab_request.pending_id[26] to u_desc_ram0 A_DIN[28]; +0.029 ns at the DFI output dfi_wrdata[194]), +0.092 at slow, +0.083 at typical; shift +0.056 ns at fast (u_fab_request.desc_limit[27] to the scan input of u_fab_return.ret_read_addr[22]) |
+| command-select loop in one ctl_clk cycle | met | +0.212 ns at slow (`make loop-report`, on sign-off's parasitics), no hold cell on it |
+| clock insertion and skew per domain, SRAM pins included | 2.7 ns and 0.6 ns | slow, func: ctl_clk 2.223 / 0.415, fab_clk 2.339 / 0.437, io_clk 1.848 / 0.075 ns; shift: scan_clk 2.483 / 0.514 ns (1.631 / 0.364 at typical), from `make clock-report` |
+| clock-pin slew at typical | at most 150 ps | 78.4 ps at worst (sign-off's clocks check) |
+| SRAM clock pins at the register mean | within 0.1 ns (plan, R19) | -0.111 to +0.204 ns from the ctl_clk mean, -0.026 to +0.236 ns from the fab_clk mean, at slow; a miss, listed in `signoff/pending` |
+| slew, capacitance, fanout, port buffers | within limits | none over (worst SRAM input 0.504 ns against 0.595 at slow); every switching port buffered |
+| hold buffers | under 8% of standard-cell area | 1.00% (762 cells), `make hold-report` |
+| static IR drop | under 3% per rail | VDD 0.176%, VSS 0.262%, fed over every TopMetal1 pin shape |
 | routing, DRC, LVS | clean | no router violation, no open or short; drc (862 rules) and lvs pass (the SRAMs as black boxes, density not checked by sign-off) |
-| antennas | none | none by sign-off's check in signoff-13; with the SRAMs' own wire counted (`make antenna-check`), the layout of 9cb03b6 (runs/signoff-14) has no SRAM net over 200 and one net of the block's logic at 201 on Metal4 (u_fab_return.capture_data[43]), a miss listed as `antenna_check` in `signoff/pending`; a rebuild of 1a88767 had 8 nets over, up to 265 on Metal3 at u_return_ram0 |
+| antennas | none | none by sign-off's check; with the SRAMs' own wire counted and a diode or driver protecting a gate only through the metals that join it (`make antenna-check`), no SRAM net over 200 and one net of the block's logic at 201 on Metal4 (u_fab_return.capture_data[43]), a miss listed as `antenna_check` in `signoff/pending`; a rebuild of 1a88767 had 8 nets over, up to 265 on Metal3 at u_return_ram0 |
 | scan | 16 chains flushed on the final netlist | 16 of 16, 8,393 flops (`make scan-sim`) |
 | no control output unknown after reset | none | none (`make xcheck`) |
 | configuration shadow never loaded while fab_rst_n is low | proof | proved by k-induction, and the proof fails on the decoded enable (`make config-shadow-proof`) |
@@ -78,7 +79,8 @@ Closed:
 
 Open:
 
-- Antennas with the macros' own wire counted (`make antenna-check`, runs/signoff-14): every SRAM input and every gate that an SRAM output drives is within the limit, and one net of the block's logic, at two gates of u_fab_return.capture_data[43], is at 201 on Metal4 against 200 (`antenna_check` in `signoff/pending`). OpenROAD's antenna check, from which the flow repairs, finds nothing on it. The check names a standard-cell gate only by its cell and place.
+- The layout with the antenna diodes (signoff-14) is signed off by the sign-off command but not released, because of the antenna miss below, and the integration notes still give signoff-13's figures.
+- Antennas with the macros' own wire counted (`make antenna-check`, runs/signoff-14): every SRAM input and every gate that an SRAM output drives is within the limit, and one net of the block's logic, at two gates of u_fab_return.capture_data[43], is at 201 on Metal4 against 200 (`antenna_check` in `signoff/pending`). OpenROAD's antenna check, from which the flow repairs, finds nothing on it. The check names a standard-cell gate only by its cell and place, since the GDS and DEF origins of a cell differ, and credits a gate to the first instance that overlaps it, which can be a via cell.
 - At power-up both resets must be held low together (F2), as the interface requires.
 - The size target of about 30,000 cells is missed by 56% (see Targets and results).
 - The SRAM clock pins of ctl_clk land from 0.131 ns before to 0.182 ns after the register mean and those of fab_clk up to 0.207 ns after it, against the plan's 0.1 ns (R19, `signoff/pending`). Skew and hold with these pins included are met.
@@ -88,7 +90,7 @@ Open:
 - Errors found after the last status renewal before a ctl reset are not counted, as the interface says.
 - With MERGE_DEPTH 6, which the plan allows and checks at 2 only, the partial run fails with 11 scoreboard errors (a DRAM write of line 0x003adf1 that no pending write predicts), on every RTL it was run on, the current one included (streams passes there). The cause has not been looked for. MERGE_DEPTH 2 is the configuration that is built and signed off.
 - With the copy taken only where no window can be chosen, a copy that arrives in the cycle that chooses a window waits for that window's busy count, and no window starts meanwhile (about 90 DRAM clocks in the bench). No check bounds this delay. The bench cannot see from its ports whether a TRCD round reached that cycle; that the swept rounds reach it was seen only in a scratch copy of the bench.
-- Weaknesses: hold at fast has 0.017 ns of margin in func at an SRAM read enable (u_queue_head.issue_valid to u_wdata_ram0 B_REN), 0.035 ns at a DFI output (dfi_wrdata[314]) and 0.058 ns in shift; the ECO stage has no rebuffer-chain removal; late tree leaves beyond a clock's reference are left to the ECO stage; detailed routing is not repeatable to the via between builds at different commits; the loop scripts count every path into a scheduler register as the loop.
+- Weaknesses: hold at fast has 0.027 ns of margin in func at an SRAM data input (u_desc_ram0 A_DIN[28]), 0.029 ns at a DFI output (dfi_wrdata[194]) and 0.056 ns in shift (signoff-14); the ECO stage has no rebuffer-chain removal; late tree leaves beyond a clock's reference are left to the ECO stage; detailed routing is not repeatable to the via between builds at different commits; the loop scripts count every path into a scheduler register as the loop.
 
 ## Use
 
