@@ -13,14 +13,14 @@ The specification is in `doc/plan.rst` (structure, sizes and margins), `doc/inte
 ## Status
 
 Release 1.4, the current RTL, is signed off.
-In signoff-13 (runs/signoff-13), `make signoff` in a clean clone with an empty build folder and the locked limits beside it, at the default 8 threads, built every stage at 31644f8 and then ran sign-off and the project's checks at 8b1dc12, which adds only the testbench, a fault and documents and left every stage unchanged by content. Sign-off gave SIGNOFF PASS with 30 checks passed, lock included, and every project check passed. The later commits change only records, documents and the figures of a pending row.
+In signoff-13 (runs/signoff-13), `make signoff` in a clean clone with an empty build folder and the locked limits beside it, at the default 8 threads, built every stage at 31644f8 and then ran sign-off and the project's checks at 8b1dc12, which adds only the testbench, a fault and documents and left every stage unchanged by content. Sign-off gave SIGNOFF PASS with 30 checks passed, lock included, and every project check passed. The commits after it up to 1a88767 change only records, documents and the figures of a pending row.
 `signoff run --release -j 6` on the same results, at 5c7964c (which adds only the recorded figures) and with the locked limits beside the clone, then gave SIGNOFF PASS with 31 checks passed, in 34 min, so release 1.4 is released at 8b1dc12.
 Release 1.3 is commit 1957323, signed off in signoff-12, and release 1.2 is commit 415ca32, signed off in signoff-11.
 
 Release 1.4's layout (signoff-13) passes sign-off's antenna check, which sees an SRAM only through its LEF. Counted in the GDS with the wire and gates inside the macros, and with a diode or driver protecting a gate only through the metals that join it, its SRAM input nets can break the kit's limit of 200.
 The flow (2a322b8) therefore puts an antenna diode at every SRAM input, at the nearest free site beyond the 20 um keep-out band, and one beside every gate that an SRAM output drives (`flow/macro_diodes.tcl`), and `make antenna-check` judges the final GDS with a stricter copy of the kit's antenna deck (f8a918d).
 In signoff-14 (runs/signoff-14), the layout with these diodes, built from a build folder that was empty at the start, at the default 8 threads, every stage at 2a322b8, `make signoff` at 9cb03b6 (which adds only a paragraph of the plan) with the locked limits beside the checkout gave SIGNOFF PASS with 30 checks passed, lock included, and every project check passed except `make antenna-check`, which finds no SRAM net over the limit and one net of the block's logic at 201 on Metal4 against 200 (`antenna_check` in `signoff/pending`).
-That layout is therefore not released, and no release run and no `make handoff` were made from it. Release 1.4 stays the released design, and its layout has the SRAM antenna faults.
+That layout is therefore not released, and no release run and no `make handoff` were made from it. Release 1.4 stays the released design, and a rebuild of its commit has such faults on 8 nets, up to 265 on Metal3 at u_return_ram0.
 
 Release 1.1 is ECO 1 on the routed database of revision 1.0, made at 14956b1 (runs/release-1.1-2). Release 1.0 is commit afef839, which was not signed off because its project floorplan check failed.
 
