@@ -2,7 +2,7 @@
 # The ECO reads the router's own database (5_3_fillcell.odb, which ORFS copies to 5_route.odb) and its
 # result replaces 5_route.odb, so that ORFS's final stage, its extraction and the GDS take the repaired
 # design without change. A second run starts again from the router's database, never from its own output.
-ECO_INPUTS = flow/eco.mk flow/eco.tcl flow/eco_edits.tcl flow/macro_diodes.tcl
+ECO_INPUTS = flow/eco.mk flow/eco.tcl flow/eco_edits.tcl flow/macro_diodes.tcl flow/antenna_margin.tcl
 
 # Slow and fast parasitics are scaled to the kit's corner decks, so the margins cover only the new nets,
 # which are timed without wires until they are routed.
@@ -35,6 +35,14 @@ export ECO_SHIFT_BALANCE ?= 1
 export ECO_SRAM_TAPS ?= 1
 export ECO_TAP_RADIUS ?= 150
 export ECO_TNS_END_PERCENT ?= 100
+# After detailed routing, a gate that OpenROAD's antenna check reads within ECO_ANTENNA_MARGIN percent of a
+# routing layer's cumulative limit gets a diode beside it (flow/antenna_margin.tcl), unless a diode on its net
+# lies within ECO_ANTENNA_REACH um, in up to ECO_ANTENNA_MARGIN_ROUNDS rounds of diodes and rerouting. On the
+# layout of signoff-14 the kit's deck read the 104 gates that both it and OpenROAD read at 150 or more up to
+# 2.5% above OpenROAD, and 31 gates lay within 10%.
+export ECO_ANTENNA_MARGIN ?= 10
+export ECO_ANTENNA_REACH ?= 50
+export ECO_ANTENNA_MARGIN_ROUNDS ?= 3
 # 0 leaves setup repair unbounded
 export ECO_SETUP_ITERATIONS ?= 0
 # a resized cell legalized farther away than this, in um, is reverted

@@ -284,7 +284,24 @@ set step_start [clock seconds]
 route_changed_nets
 utl::report "eco: detailed route [elapsed $step_start]"
 
-# antennas
+# diodes beside gates near the cumulative antenna limit (flow/antenna_margin.tcl), then the repair of any
+# net over it
+set step_start [clock seconds]
+source [file join [file dirname $::eco_script] antenna_margin.tcl]
+set margin_rounds 0
+set margin_diodes 0
+while { $margin_rounds < $::env(ECO_ANTENNA_MARGIN_ROUNDS) } {
+  set made [antenna_margin_repair $::env(ECO_ANTENNA_MARGIN) $::env(ECO_ANTENNA_REACH) \
+    $::env(REPORTS_DIR)/5_4_eco_antenna_margin_$margin_rounds.log route_changed_nets]
+  incr margin_rounds
+  incr margin_diodes $made
+  if { $made == 0 } {
+    break
+  }
+}
+utl::report "eco: $margin_diodes diodes beside gates within $::env(ECO_ANTENNA_MARGIN)% of a cumulative antenna\
+  limit in $margin_rounds rounds, [elapsed $step_start]"
+
 set step_start [clock seconds]
 set antenna_rounds 0
 while { [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
@@ -294,6 +311,8 @@ while { [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DR
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 utl::report "eco: $antenna_rounds rounds of antenna repair, [elapsed $step_start]"
+set left [llength [antenna_margin_gates $::env(ECO_ANTENNA_MARGIN) $::env(REPORTS_DIR)/5_4_eco_antenna_margin_left.log]]
+utl::report "eco: $left gates left within $::env(ECO_ANTENNA_MARGIN)% of a cumulative antenna limit"
 
 set violations [drt::detailed_route_num_drvs]
 utl::report "eco: $violations routing violations"
