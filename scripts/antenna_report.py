@@ -61,7 +61,7 @@ def read_report(path):
 
 
 def read_def(path):
-    names = {}
+    places = collections.defaultdict(list)
     units = 1000
     inside = False
     with open(path) as handle:
@@ -76,8 +76,19 @@ def read_def(path):
                 found = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", line)
                 if found:
                     name, master, x, y = found.groups()
-                    names[(master, round(int(x) * 1000 / units), round(int(y) * 1000 / units))] = name
-    return names
+                    places[master].append((int(x) / units, int(y) / units, name))
+    return places
+
+
+# The GDS and DEF origins of a cell differ by up to a few tenths of a micron, so a DEF component is taken as
+# the GDS instance of the same cell whose origin lies within 1 um.
+def def_name(places, cell, x, y):
+    best = None
+    for place_x, place_y, name in places.get(cell, []):
+        distance = abs(place_x - x) + abs(place_y - y)
+        if distance < 1.0 and (best is None or distance < best[0]):
+            best = (distance, name)
+    return best[1] if best else None
 
 
 def main():
@@ -97,13 +108,16 @@ def main():
         xs = [p[0] for p in polygon]
         ys = [p[1] for p in polygon]
         box = kdb.DBox(min(xs), min(ys), max(xs), max(ys))
-        owner = "top level"
+        # via cells lie over the gates too, so a cell that the DEF names, then any other cell, is preferred
+        owner, rank = "top level", 3
         for inst in top.each_overlapping_inst(box.to_itype(dbu)):
             cell = inst.cell.name
             corner = inst.dbbox()
-            name = names.get((cell, round(corner.left * 1000), round(corner.bottom * 1000)))
-            owner = f"{name} ({cell})" if name else f"{cell} at ({corner.left:.2f}, {corner.bottom:.2f})"
-            break
+            name = def_name(names, cell, corner.left, corner.bottom)
+            this = 0 if name else 2 if cell.upper().startswith("VIA") else 1
+            if this < rank:
+                owner = f"{name} ({cell})" if name else f"{cell} at ({corner.left:.2f}, {corner.bottom:.2f})"
+                rank = this
         key = (owner, box.left, box.bottom)
         layer = rule.split("_", 1)[1] if "_" in rule else ""
         ratio = values.get(SUMS.get(layer, ""), None)
