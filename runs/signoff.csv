@@ -2,19 +2,19 @@ name,figure,value
 keady_dmc,bench_ctl_cycles_per_line,2.969
 keady_dmc,bench_head_to_command_cycles,5
 keady_dmc,bench_rddata_to_return_cycles,4
-keady_dmc,cell_area_um2,1.23676e+06
+keady_dmc,cell_area_um2,1.23694e+06
 keady_dmc,core_area_um2,2.90406e+06
 keady_dmc,die_area_um2,2.98737e+06
 keady_dmc,excepted_endpoints,8262
 keady_dmc,exceptions,18
-keady_dmc,hold_slack_ns,0.0272
+keady_dmc,hold_slack_ns,0.027348
 keady_dmc,max_delays_ns,35
 keady_dmc,period_ns,7.5
-keady_dmc,power_mw,132.555
-keady_dmc,setup_slack_ns,0.211604
+keady_dmc,power_mw,132.545
+keady_dmc,setup_slack_ns,0.212414
 keady_dmc,synth_cells,99853
 keady_dmc,timed_endpoints,43044
-keady_dmc,wire_length_um,6.07475e+06
+keady_dmc,wire_length_um,6.0731e+06
 keady_dmc_eco1,bench_ctl_cycles_per_line,2.937
 keady_dmc_eco1,bench_head_to_command_cycles,5
 keady_dmc_eco1,bench_rddata_to_return_cycles,4
