@@ -42,8 +42,10 @@ signoff-11  04018b9  sign-off   +0.176 ns    0            --           +0.029 ns
 signoff-12  1957323  sign-off   +0.185 ns    0            --           +0.023 ns  0         0    1,215,612 um2 cells
 signoff-13  31644f8  sign-off   +0.289 ns    0            --           +0.017 ns  0         0    1,222,325 um2 cells
 signoff-14  2a322b8  sign-off   +0.212 ns    0            --           +0.027 ns  0         0    1,236,762 um2 cells
+signoff-15  090a6bb  sign-off   +0.212 ns    0            --           +0.027 ns  0         0    1,236,936 um2 cells
 ==========  =======  =========  ===========  ===========  ===========  =========  ========  ===  ==================
 
+signoff-15 is signoff-14's routed database, whose stages are equal by content at 090a6bb, taken on through an ECO stage at 090a6bb that adds a diode beside every gate within 10% of a cumulative antenna limit, at 8 threads, with sign-off's checks run after 1afcec4, which changes only the antenna report's names (runs/signoff-15); it gave SIGNOFF PASS, and every project check passed, the stricter antenna check included.
 signoff-14 is release 1.4's RTL with antenna diodes at the SRAM pins, from an empty folder at 8 threads, every stage at 2a322b8 and sign-off at 9cb03b6, which adds only a paragraph of the plan (runs/signoff-14); it gave SIGNOFF PASS, and the project's stricter antenna check failed on one net.
 signoff-13 is the RTL with the configuration copy taken only in a cycle in which no window can be chosen, from an empty folder at 8 threads, every stage at 31644f8 and sign-off at 8b1dc12, which adds only the testbench, a fault and documents (runs/signoff-13); it gave SIGNOFF PASS.
 signoff-12 is the RTL with scrub errors counted through a fab reset, from an empty folder at 8 threads, every stage and sign-off at 1957323 (runs/signoff-12); it gave SIGNOFF PASS.
