@@ -6,10 +6,10 @@ Its long south edge abuts the DFI 1:4 PHY.
 The fabric port and the AHB-Lite register port enter on the north edge, and the 148-bit I/O buses cross the block from west to east.
 The block is one flat level, ``keady_dmc``, with eight two-port SRAMs inside, and it is delivered as the views listed in `Hand-off views`_.
 
-Every measured figure below comes from the build that the run record *signoff-13* describes, from its final database, its sign-off and the project's checks on that database.
+Every measured figure below comes from the build that the run record *signoff-15* describes, from its final database, its sign-off and the project's checks on that database.
 No figure is taken from an earlier run.
 
-.. table:: Sources of the figures, all from signoff-13
+.. table:: Sources of the figures, all from signoff-15
 
    ==========================================================  ==================================================================
    tables                                                      source
@@ -27,23 +27,25 @@ No figure is taken from an earlier run.
 The sign-off status is given in the README.
 What remains open is listed below, and given again where it reaches the chip.
 
-.. table:: Open items of signoff-13
+.. table:: Open items of signoff-15
 
    =========================  ==========================================================================
    item                       figure
    =========================  ==========================================================================
-   SRAM clock pins            -0.131 to +0.182 ns from the register mean of ctl_clk and -0.052 to
-                              +0.207 ns from that of fab_clk at slow, against the plan's 0.1 ns, with
+   SRAM clock pins            -0.110 to +0.208 ns from the register mean of ctl_clk and -0.029 to
+                              +0.236 ns from that of fab_clk at slow, against the plan's 0.1 ns, with
                               skew and hold met with these pins included
    clock routing rule         clock nets on the default rule (no net of the database has another rule)
    =========================  ==========================================================================
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is revision 1.1 of the RTL, given in *Keady-DMC specification*, section Revision 1.1, with the repairs of the read path, the bank timer, the fab reset and the error counts after a fab reset, with the errors of scrub reads in flight at a fab reset counted and logged, and with the configuration copy taken only in a cycle in which no scheduling window can be chosen.
+Release 1.5 is built from the RTL of release 1.4, which is revision 1.1 of the RTL, given in *Keady-DMC specification*, section Revision 1.1, with the repairs of the read path, the bank timer, the fab reset and the error counts after a fab reset, with the errors of scrub reads in flight at a fab reset counted and logged, and with the configuration copy taken only in a cycle in which no scheduling window can be chosen.
 A write to ERR_COUNT clears only the counts whose bytes it writes, and ID reads 0x4B44_0101, as given in *Keady-DMC interface*, section Error counts.
 The hand-off views come from the final database of the flow, which is built from this RTL.
+The layout has an antenna diode (sg13g2_antennanp) at every SRAM input and beside every gate that an SRAM output drives.
+After detailed routing, the flow also places one beside every gate that OpenROAD's antenna check reads within 10% of the cumulative limit of a routing layer.
 ECO 1 is not part of the build.
 Its scripts and configuration stay in the repository outside the build, and run at commit 14956b1.
 
@@ -69,7 +71,8 @@ A mirror about the vertical axis (MY) reverses the order of the DFI byte lanes a
    left to the chip                   TopMetal2, over the whole outline
    =================================  ===================================================
 
-The block places nothing in the margin except pin shapes and the wires that reach them.
+No cell is placed in the margin.
+Besides the pin shapes and the wires that reach them, 194 other nets are routed partly in it on Metal2 to Metal5, 33 of them more than 5 um beyond the core, and the nearest wire lies 0.32 um from the die edge.
 
 Signal pins
 -----------
@@ -99,8 +102,9 @@ The wire between the pin and its cell is inside the port budgets below.
    ==============================================  =====  ==================================================================
    pins                                            count  cells on the pin's net
    ==============================================  =====  ==================================================================
-   inputs that logic reads                         784    one buffer (sg13g2_buf_1 to sg13g2_buf_16)
-   inputs that logic reads, with a diode           25     one buffer and one antenna diode (sg13g2_antennanp)
+   inputs that logic reads                         776    one buffer (sg13g2_buf_1 to sg13g2_buf_16)
+   inputs that logic reads, with a diode           32     one buffer and one antenna diode (sg13g2_antennanp)
+   ``scan_in[5]``                                  1      one buffer and two antenna diodes
    ``scan_in[9]``                                  1      one delay cell (sg13g2_dlygate4sd3_1), from hold repair
    ``test_mode``                                   1      two buffers (sg13g2_buf_4 and sg13g2_buf_8)
    inputs that no logic reads                      10     none (for example ``ahb_htrans[0]`` and ``dfi_phyupd_type``)
@@ -195,16 +199,16 @@ The pitch of the crossings adds little drop along the pins.
 At the mean current of 3.2 mA a pin (110 mA at 1.2 V over 35 VDD pins, taken as spread evenly over 1100 um of TopMetal1 at 0.021 ohm/sq), crossings 200 um apart add about 0.1 mV midway between them, and crossings only at the north and south ends add about 4.1 mV (0.35%).
 These two figures are estimates, not measurements.
 
-Sign-off measured the static drop inside the block with ideal supplies over the whole length of every TopMetal1 pin, at the typical corner with the power of the throughput workload (132.6 mW).
+Sign-off measured the static drop inside the block with ideal supplies over the whole length of every TopMetal1 pin, at the typical corner with the power of the throughput workload (132.5 mW).
 The limit is 3% of 1.2 V on each rail for the block and the chip together, because their drops add, and the rest is left to the chip.
 
-.. table:: Static IR drop in signoff-13 and the part left to the chip
+.. table:: Static IR drop in signoff-15 and the part left to the chip
 
    =====  ======================  =========================  ==================================
    rail   block (measured)        worst point (um)           left to the chip, at the pins
    =====  ======================  =========================  ==================================
-   VSS    3.18 mV (0.265%)        153.8, 895.5               32.8 mV (2.74%)
-   VDD    2.20 mV (0.183%)        2699.8, 891.6              33.8 mV (2.82%)
+   VSS    3.15 mV (0.262%)        153.8, 895.5               32.9 mV (2.74%)
+   VDD    2.12 mV (0.177%)        2699.8, 891.6              33.9 mV (2.82%)
    =====  ======================  =========================  ==================================
 
 The chip's figure must cover the drop from its supply to the TopMetal1 pins, the chip's own TopVia2, and the drop along the pins between its crossings.
@@ -232,33 +236,33 @@ Insertion is the latest arrival at any sink (register or SRAM clock pin) after t
 The figures are late arrivals with the 5% derate of the constraints, on sign-off's extraction at each corner (``make clock-report``).
 The targets are 2.7 ns of insertion and 0.6 ns of skew per domain in both modes, SRAM clock pins included.
 
-.. table:: Clock trees in signoff-13, by the clock-tree report on the final database (ns)
+.. table:: Clock trees in signoff-15, by the clock-tree report on the final database (ns)
 
    =====  ======  ============  =====  =========  =====  =====  ===================  ==========================
    mode   corner  clock         sinks  insertion  mean   skew   SRAM pins from mean  against 2.7 and 0.6 ns
    =====  ======  ============  =====  =========  =====  =====  ===================  ==========================
-   func   slow    ``ctl_clk``   6303   2.228      1.952  0.419  -0.131 to +0.182     met
-   func   slow    ``fab_clk``   1808   2.358      2.082  0.435  -0.052 to +0.207     met
-   func   slow    ``io_clk``    298    1.848      1.801  0.078                       met
-   func   typ     ``ctl_clk``   6303   1.462      1.265  0.317  -0.120 to +0.130     met
-   func   typ     ``fab_clk``   1808   1.555      1.371  0.306  -0.043 to +0.138     met
-   func   typ     ``io_clk``    298    1.221      1.182  0.066                       met
-   func   fast    ``ctl_clk``   6303   1.025      0.873  0.258  -0.107 to +0.098     met
-   func   fast    ``fab_clk``   1808   1.090      0.961  0.227  -0.031 to +0.093     met
-   func   fast    ``io_clk``    298    0.861      0.824  0.061                       met
-   shift  slow    ``scan_clk``  8393   2.492      2.141  0.522                       met
-   shift  typ     ``scan_clk``  8393   1.638      1.390  0.368                       met
-   shift  fast    ``scan_clk``  8393   1.152      0.970  0.273                       met
+   func   slow    ``ctl_clk``   6303   2.223      1.954  0.415  -0.110 to +0.208     met
+   func   slow    ``fab_clk``   1808   2.342      2.067  0.436  -0.029 to +0.236     met
+   func   slow    ``io_clk``    298    1.849      1.803  0.072                       met
+   func   typ     ``ctl_clk``   6303   1.453      1.265  0.296  -0.108 to +0.124     met
+   func   typ     ``fab_clk``   1808   1.545      1.361  0.307  -0.027 to +0.157     met
+   func   typ     ``io_clk``    298    1.218      1.184  0.059                       met
+   func   fast    ``ctl_clk``   6303   1.015      0.873  0.242  -0.100 to +0.093     met
+   func   fast    ``fab_clk``   1808   1.083      0.953  0.229  -0.020 to +0.105     met
+   func   fast    ``io_clk``    298    0.858      0.824  0.057                       met
+   shift  slow    ``scan_clk``  8393   2.487      2.141  0.518                       met
+   shift  typ     ``scan_clk``  8393   1.634      1.390  0.367                       met
+   shift  fast    ``scan_clk``  8393   1.149      0.970  0.273                       met
    =====  ======  ============  =====  =========  =====  =====  ===================  ==========================
 
 Every insertion and skew target is therefore met in both modes.
-In shift the three trees below scan_clk reach 2.389 ns (ctl), 2.492 ns (fab) and 2.311 ns (io) at slow, with 0.419, 0.435 and 0.078 ns of skew within each tree.
+In shift the three trees below scan_clk reach 2.384 ns (ctl), 2.487 ns (fab) and 2.322 ns (io) at slow, with 0.415, 0.436 and 0.072 ns of skew within each tree.
 *Keady-DMC specification*, section Clocks and scan, places each SRAM clock pin at the register mean of its domain.
-In signoff-13 the SRAM clock pins of ctl_clk arrive from 0.131 ns before to 0.182 ns after that mean at slow, and those of fab_clk from 0.052 ns before to 0.207 ns after it.
+In signoff-15 the SRAM clock pins of ctl_clk arrive from 0.110 ns before to 0.208 ns after that mean at slow, and those of fab_clk from 0.029 ns before to 0.236 ns after it.
 Hold at the SRAM inputs is repaired against these late clocks.
 The sinks of ctl_clk and fab_clk include the 8 SRAM clock pins of each domain, and scan_clk has none, because the SRAM clocks stop in shift.
-Register clock pins reached at most 81.1 ps of slew at the typical corner against 150 ps, so sign-off found none over.
-On all pins of the trees (buffers, gates, muxes and clock pins) the clock-tree report gives at most 0.380 ns at slow and 0.317 ns at typical, both at the input of ``clkbuf_leaf_231_fab_clk_int_regs``.
+Register clock pins reached at most 78.4 ps of slew at the typical corner against 150 ps, so sign-off found none over.
+On all pins of the trees (buffers, gates, muxes and clock pins) the clock-tree report gives at most 0.385 ns at slow and 0.321 ns at typical, both at the input of ``clkbuf_leaf_231_fab_clk_int_regs``.
 
 The chip can rely on the DFI and fabric budgets only where the PHY and the fabric clock their registers at the mean arrival of the matching domain, at each corner.
 The mean grows by a factor of about two from fast to slow, so a PHY tree that does not track it loses the difference from the DFI budget.
@@ -289,49 +293,49 @@ On the I/O pass-through, the budget on each side covers the path between the pin
 Setup uncertainty is 0.225 ns on ctl_clk, 0.3 ns on fab_clk, 0.375 ns on io_clk and 1.2 ns on scan_clk, and hold uncertainty is 0.05 ns on each.
 Cells and nets are derated by 5% early and late.
 
-.. table:: Mean register arrival after the clock pin in signoff-13, from sign-off's timing (ns)
+.. table:: Mean register arrival after the clock pin in signoff-15, from sign-off's timing (ns)
 
    ==========  ============  ===========  ============  =============================
    corner      ``ctl_clk``   ``fab_clk``  ``io_clk``    ``scan_clk`` (shift)
    ==========  ============  ===========  ============  =============================
-   slow        1.858         1.982        1.714         2.038
-   typical     1.204         1.305        1.125         1.323
-   fast        0.831         0.914        0.784         0.924
+   slow        1.860         1.967        1.716         2.038
+   typical     1.204         1.295        1.127         1.323
+   fast        0.831         0.906        0.784         0.923
    ==========  ============  ===========  ============  =============================
 
-The budgets count from the register whose arrival lies nearest this mean, at most 0.007 ns from it at any corner.
+The budgets count from the register whose arrival lies nearest this mean at each corner, within 0.001 ns of it.
 These means carry no late derate, so they lie about 5% below the late means of the clock-tree report above.
-Every register on a port path lies within 0.111 ns of the mean for ctl_clk, 0.127 ns for fab_clk and 0.045 ns for io_clk, and within 0.225 ns for scan_clk, each at slow, where the spread is largest.
+Every register on a port path lies within 0.114 ns of the mean for ctl_clk, 0.133 ns for fab_clk and 0.043 ns for io_clk, and within 0.217 ns for scan_clk, each at slow, where the spread is largest.
 
-.. table:: Worst port slack in func, by sign-off's timing in signoff-13 (ns)
+.. table:: Worst port slack in func, by sign-off's timing in signoff-15 (ns)
 
    ====================  ===================  ===========================  ===================  ===========================
    interface             input setup, slow    input hold, worst corner     output setup, slow   output hold, worst corner
    ====================  ===================  ===========================  ===================  ===========================
-   DFI                   2.814                0.340 (fast)                 2.530                0.035 (fast)
-   fabric port           0.759                0.427 (fast)                 3.380                0.650 (fast)
-   AHB-Lite              0.495                0.497 (fast)                 3.996                0.620 (fast)
-   ``io_to_l2``          3.696                0.438 (fast)                 3.737                0.637 (fast)
-   ``l2_to_io``          3.717                0.434 (fast)                 3.328                0.642 (fast)
+   DFI                   2.831                0.338 (fast)                 2.491                0.029 (fast)
+   fabric port           0.722                0.430 (fast)                 3.356                0.646 (fast)
+   AHB-Lite              0.570                0.493 (fast)                 4.012                0.625 (fast)
+   ``io_to_l2``          3.653                0.439 (fast)                 3.683                0.645 (fast)
+   ``l2_to_io``          3.759                0.431 (fast)                 3.333                0.642 (fast)
    ====================  ===================  ===========================  ===================  ===========================
 
 Every port path met its budget in func at every corner.
-The smallest margins are the output hold of ``dfi_wrdata[314]`` at fast (0.035 ns) and the input setup from ``ahb_haddr[2]`` to a bit of ``ahb_hrdata`` at slow (0.495 ns), where logic lies between the pin and its first flop.
+The smallest margins are the output hold of ``dfi_wrdata[194]`` at fast (0.029 ns) and the input setup from ``ahb_haddr[2]`` to a bit of ``ahb_hrdata`` at slow (0.570 ns), where logic lies between the pin and its first flop.
 For inputs the figures are the worst path of each endpoint as sign-off lists them, so a port path to an endpoint whose worst path starts inside the block is not counted.
 The reset inputs are bounded separately, as given in `Resets`_.
 
-.. table:: Worst port slack in shift, by sign-off's timing in signoff-13 (ns)
+.. table:: Worst port slack in shift, by sign-off's timing in signoff-15 (ns)
 
    ====================  ===================  ===========================  ===================  ===========================
    interface             input setup, slow    input hold, worst corner     output setup, slow   output hold, worst corner
    ====================  ===================  ===========================  ===================  ===========================
-   DFI                   26.896               0.448 (fast)                 26.682               0.319 (fast)
-   fabric port           24.422               0.374 (fast)                 26.904               0.197 (fast)
-   AHB-Lite              24.158               0.444 (fast)                 27.519               0.167 (fast)
-   ``io_to_l2``          27.250               0.471 (fast)                 27.089               0.285 (fast)
-   ``l2_to_io``          27.271               0.457 (slow)                 26.680               0.290 (fast)
-   ``scan_in``           27.322               0.488 (fast)
-   ``scan_out``                                                            27.191               0.218 (fast)
+   DFI                   26.915               0.446 (fast)                 26.642               0.313 (fast)
+   fabric port           24.378               0.379 (fast)                 26.886               0.190 (fast)
+   AHB-Lite              24.226               0.442 (fast)                 27.542               0.170 (fast)
+   ``io_to_l2``          27.218               0.465 (fast)                 27.022               0.299 (fast)
+   ``l2_to_io``          27.325               0.457 (fast)                 26.673               0.296 (fast)
+   ``scan_in``           27.332               0.480 (fast)
+   ``scan_out``                                                            27.223               0.213 (fast)
    ====================  ===================  ===========================  ===================  ===========================
 
 In shift every port path met its budget at every corner.
@@ -365,7 +369,7 @@ After the later of ctl_rst_n and fab_rst_n is released, the fabric port accepts 
 In func the constraints bound each reset from its pin to the two flops of its synchronizer by half a period of its domain (3.75 ns, 5.0 ns and 6.25 ns).
 The other registers of the domain take the reset from the second flop through its clear-to-Q arc, which the timing does not follow, so their assertion is not bounded.
 In shift the pin reaches every register of its domain directly, and the constraints bound it to all of them by 20 ns.
-In signoff-13 sign-off found at least 3.122 ns of slack against the func bounds (recovery from ``ctl_rst_n`` at slow) and 16.118 ns against the shift bound (recovery from ``fab_rst_n`` at slow).
+In signoff-15 sign-off found at least 3.124 ns of slack against the func bounds (recovery from ``ctl_rst_n`` at slow) and 16.128 ns against the shift bound (recovery from ``fab_rst_n`` at slow).
 The path from the chip's reset source to the pin is the chip's.
 
 Test
@@ -455,21 +459,21 @@ Hand-off views
 
 ``make handoff`` builds the views for the chip into ``build/handoff/`` from the final database of the flow and its GDS, and reads each of them back.
 They are generated and are not kept in the repository.
-In signoff-13 every view read back.
+In signoff-15 every view read back.
 
 - GDS of the block, with the kit's SRAM layouts merged.
 - LEF abstract with the outline, the 1,720 signal pins and their layers, obstructions on Metal1 to TopMetal1, and the TopMetal1 supply pins.
 - Liberty timing models at the slow, typical and fast corners, for func and for shift (six models).
 - Gate-level Verilog netlist, with and without supply pins, and without fill cells.
-- SPEF at each corner, which is sign-off's own extraction when sign-off's record names the same database, as it did in signoff-13.
-- SDC of func and of shift. Each clock's budgets count from one register, the one nearest the mean arrival over all three corners, which lay at most 6.7 ps from that mean in signoff-13.
+- SPEF at each corner, which is sign-off's own extraction when sign-off's record names the same database, as it did in signoff-15.
+- SDC of func and of shift. Each clock's budgets count from one register, the one nearest the mean arrival over all three corners, which lay at most 4.4 ps from that mean in signoff-15.
 
 The views describe the database that built them.
 
 What sign-off did not check
 ---------------------------
 
-These items were not covered by sign-off in signoff-13, or rest on an abstract or a typical-only model.
+These items were not covered by sign-off in signoff-15, or rest on an abstract or a typical-only model.
 
 =====================  =======================================================================================================
 area                   what was left out
@@ -486,7 +490,7 @@ extraction             The kit's extraction rules are nominal only, so sign-off 
 IR drop                Static only, with ideal supplies along every TopMetal1 pin, at the typical corner with power from a
                        simulation without cell delays (glitch power left out). Each SRAM's current enters at its Metal4
                        supply pins from its abstract. No dynamic drop was analysed.
-power                  132.6 mW at the typical corner only, from the same simulation. This figure is an estimate.
+power                  132.5 mW at the typical corner only, from the same simulation. This figure is an estimate.
 SRAM timing            The fast corner pairs the cells at -40 C with the kit's SRAM model at -55 C, the only fast
                        SRAM model in the kit.
 capture                Not timed, as given in `Test`_.
