@@ -402,6 +402,7 @@ Each SRAM input has an antenna diode (sg13g2_antennanp) at the nearest free site
 The wire inside the macro counts toward the antenna ratio of these nets, but sign-off's antenna check sees the macro only through its LEF.
 The LEF gives an input up to 16.4 um2 of Metal2 inside the macro on 0.2 um2 of gate, which is 41% of the kit's cumulative limit of 200 before any wire of the block.
 The final GDS is therefore also checked with a stricter copy of the kit's antenna deck, in which a diode or a driver protects a gate only through the metals that join it.
+That deck reads gate area and wire from the GDS and came out up to 2.5% above OpenROAD's check, which reads the gate area from the LEF, so after detailed routing every gate within 10% of a cumulative limit by OpenROAD's check also gets a diode beside it.
 DFI pins are on the south edge, fab and AHB pins, scan and test on the north edge, and the io buses on the west and east edges between the write-data row and the return row.
 Each clock and reset enters on the side of its source.
 
@@ -492,14 +493,15 @@ The change is part of the RTL, and the design is built from it by the flow like 
 Release 1.1 is ECO 1 on the routed database of revision 1.0, with the change as patches in ``eco/`` and a stage that added 7 cells and routed 20 nets with every other wire held.
 Its stage, patches and sign-off configuration (``signoff/keady_dmc_eco1.toml``) stay in the repository outside the build and CI, and run at commit 14956b1, where the RTL is that of revision 1.0.
 
-=====================================================================  =============  ==============================================
-release                                                                commit         database
-=====================================================================  =============  ==============================================
-1.0                                                                    afef839        final database of the flow
-1.1, built as ECO 1                                                    14956b1        flow variant eco1 on the database of 1.0
-1.2, revision 1.1 with the read, bank, reset and count repairs         415ca32        final database of the flow
-1.3, release 1.2 with scrub errors counted through a fab reset         1957323        final database of the flow
-1.4, release 1.3 with the configuration copy taken between windows    8b1dc12        final database of the flow
-=====================================================================  =============  ==============================================
+==========================================================================  =============  ==============================================
+release                                                                     commit         database
+==========================================================================  =============  ==============================================
+1.0                                                                         afef839        final database of the flow
+1.1, built as ECO 1                                                         14956b1        flow variant eco1 on the database of 1.0
+1.2, revision 1.1 with the read, bank, reset and count repairs              415ca32        final database of the flow
+1.3, release 1.2 with scrub errors counted through a fab reset              1957323        final database of the flow
+1.4, release 1.3 with the configuration copy taken between windows          8b1dc12        final database of the flow
+1.5, release 1.4 with antenna diodes at the SRAM pins and near-limit gates  1afcec4        final database of the flow
+==========================================================================  =============  ==============================================
 
-Releases 1.2 to 1.4 keep the register map of revision 1.1, so their ID also reads 0x4B44_0101.
+Releases 1.2 to 1.5 keep the register map of revision 1.1, so their ID also reads 0x4B44_0101.
