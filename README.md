@@ -4,29 +4,27 @@ Keady-DMC is the predictable DDR3 memory controller of a four-core avionics SoC.
 It serves one rank of DDR3-1066 x8 devices with 32 data bits and 8 check bits through a DFI 1:4 PHY, takes requests in four criticality classes from a valid/ready fabric port on fab_clk, crosses them to ctl_clk through eight two-port SRAMs, and issues close-page commands in fixed-length windows with refresh credit, ECC scrub and read-modify-write of partial writes.
 Registers are on AHB-Lite, and a 148-bit bus in each direction passes through on io_clk.
 The block is one flat level, `keady_dmc`, in IHP SG13G2, built with OpenROAD-flow-scripts and the project's own Tcl hooks.
-The RTL is revision 1.1 of the register map (ERR_COUNT is cleared by field and ID reads 0x4B44_0101), and the design built from it is release 1.4.
+The RTL is revision 1.1 of the register map (ERR_COUNT is cleared by field and ID reads 0x4B44_0101), and the design built from it is release 1.5.
 
-![routed layout](runs/signoff-14.png)
+![routed layout](runs/signoff-15.png)
 
-The specification is in `doc/plan.rst` (structure, sizes and margins), `doc/interface.rst` (ports, registers and behaviour) and `doc/design_review.rst` (review cases and what covers them). The chip team's reference is `doc/integration.rst`, with every figure from signoff-13's database.
+The specification is in `doc/plan.rst` (structure, sizes and margins), `doc/interface.rst` (ports, registers and behaviour) and `doc/design_review.rst` (review cases and what covers them). The chip team's reference is `doc/integration.rst`, with every figure from signoff-15's database.
 
 ## Status
 
-Release 1.4, the current RTL, is signed off.
-In signoff-13 (runs/signoff-13), `make signoff` in a clean clone with an empty build folder and the locked limits beside it, at the default 8 threads, built every stage at 31644f8 and then ran sign-off and the project's checks at 8b1dc12, which adds only the testbench, a fault and documents and left every stage unchanged by content. Sign-off gave SIGNOFF PASS with 30 checks passed, lock included, and every project check passed. The commits after it up to 1a88767 change only records, documents and the figures of a pending row.
-`signoff run --release -j 6` on the same results, at 5c7964c (which adds only the recorded figures) and with the locked limits beside the clone, then gave SIGNOFF PASS with 31 checks passed, in 34 min, so release 1.4 is released at 8b1dc12.
-Release 1.3 is commit 1957323, signed off in signoff-12, and release 1.2 is commit 415ca32, signed off in signoff-11.
+Release 1.5, the current RTL with antenna diodes at the SRAM pins and at gates near the antenna limit, is signed off and released.
+In signoff-15 (runs/signoff-15), `make signoff` at 090a6bb, at the default 8 threads and with the locked limits beside the checkout, took signoff-14's routed database on through the ECO and final stages, and sign-off gave SIGNOFF PASS with 30 checks passed, lock included, and every project check passed, `make antenna-check` among them. Its stages up to routing are signoff-14's, built from an empty build folder at 2a322b8 and equal by content at 090a6bb. The checks ran after 1afcec4, which changes only the names in the antenna report.
+`signoff run --release -j 6` on the same results, at 57633e4 (which adds only the recorded figures) and with the locked limits beside the checkout, then gave SIGNOFF PASS with 31 checks passed, in 28 min, so release 1.5 is released at 1afcec4.
+Release 1.4 is commit 8b1dc12, signed off in signoff-13, release 1.3 is commit 1957323, signed off in signoff-12, and release 1.2 is commit 415ca32, signed off in signoff-11.
 
-Release 1.4's layout (signoff-13) passes sign-off's antenna check, which sees an SRAM only through its LEF. Counted in the GDS with the wire and gates inside the macros, and with a diode or driver protecting a gate only through the metals that join it, its SRAM input nets can break the kit's limit of 200.
-The flow (2a322b8) therefore puts an antenna diode at every SRAM input, at the nearest free site beyond the 20 um keep-out band, and one beside every gate that an SRAM output drives (`flow/macro_diodes.tcl`), and `make antenna-check` judges the final GDS with a stricter copy of the kit's antenna deck (f8a918d).
-In signoff-14 (runs/signoff-14), the layout with these diodes, built from a build folder that was empty at the start, at the default 8 threads, every stage at 2a322b8, `make signoff` at 9cb03b6 (which adds only a paragraph of the plan) with the locked limits beside the checkout gave SIGNOFF PASS with 30 checks passed, lock included, and every project check passed except `make antenna-check`, which finds no SRAM net over the limit and one net of the block's logic at 201 on Metal4 against 200 (`antenna_check` in `signoff/pending`).
-That layout is therefore not released, and no release run and no `make handoff` were made from it. Release 1.4 stays the released design, and a rebuild of its commit has such faults on 8 nets, up to 265 on Metal3 at u_return_ram0.
+Release 1.4's layout passes sign-off's antenna check, which sees an SRAM only through its LEF. Counted in the GDS with the wire and gates inside the macros, and with a diode or driver protecting a gate only through the metals that join it, a rebuild of its commit has 8 nets over the kit's limit of 200, up to 265 on Metal3 at u_return_ram0 (runs/signoff-14).
+The flow therefore puts an antenna diode at every SRAM input, at the nearest free site beyond the 20 um keep-out band, and one beside every gate that an SRAM output drives (`flow/macro_diodes.tcl`). After detailed routing it also puts one beside every gate that OpenROAD's antenna check reads within 10% of a cumulative limit (`flow/antenna_margin.tcl`), since the kit's deck read gates up to 2.5% above OpenROAD, and signoff-14, without these, had one gate at 201 on Metal4. `make antenna-check` judges the final GDS with a stricter copy of the kit's antenna deck.
 
 Release 1.1 is ECO 1 on the routed database of revision 1.0, made at 14956b1 (runs/release-1.1-2). Release 1.0 is commit afef839, which was not signed off because its project floorplan check failed.
 
 ## Targets and results
 
-Figures come from signoff-14 (stages at 2a322b8, sign-off at 9cb03b6): sign-off's own, and the project's checks where the row names them, except the hand-off row, which is signoff-13's. Timing is flat, since the design has one level.
+Figures come from signoff-15 (stages up to routing at 2a322b8, ECO and final stages at 090a6bb, checks after 1afcec4): sign-off's own, and the project's checks where the row names them. Timing is flat, since the design has one level.
 
 | target | specification | result |
 |---|---|---|
@@ -39,28 +37,28 @@ Figures come from signoff-14 (stages at 2a322b8, sign-off at 9cb03b6): sign-off'
 | faults planted in the repaired and revised logic | each fails a check | 12 of 12 fail the bench |
 | cells at synthesis | about 30,000 | 46,922 without buffers, delay cells and ties (99,853 with them), a miss of 56%, because the design is register-heavy: its 8,393 flops take 55% of the cell area, more than half of them holding whole lines in the queue heads, the read path and the merge buffer (runs/synth-1) |
 | starting utilization and outline | 52%, about 2.5:1, long side south, frozen outline | 52.44% (cells 752,873 um2, macros 770,133 um2), die 2715.84 x 1099.98 um (2.987 mm2) |
-| setup, slow, typical and fast, both modes | met | +0.212 ns at slow in func (u_merge_buffer.entry_state[2] to u_scheduler.bank_met[27]), +2.144 at typical, +2.714 at fast; shift +16.115 ns at slow |
-| hold, slow, typical and fast, both modes | met | +0.027 ns at fast in func (u_fab_request.pending_id[26] to u_desc_ram0 A_DIN[28]; +0.029 ns at the DFI output dfi_wrdata[194]), +0.092 at slow, +0.083 at typical; shift +0.056 ns at fast (u_fab_request.desc_limit[27] to the scan input of u_fab_return.ret_read_addr[22]) |
+| setup, slow, typical and fast, both modes | met | +0.212 ns at slow in func (u_merge_buffer.entry_state[2] to u_scheduler.bank_met[27]), +2.144 at typical, +2.714 at fast; shift +16.128 ns at slow |
+| hold, slow, typical and fast, both modes | met | +0.027 ns at fast in func (u_fab_request.pending_id[26] to u_desc_ram0 A_DIN[28]; +0.029 ns at the DFI output dfi_wrdata[194]), +0.090 at slow, +0.083 at typical; shift +0.057 ns at fast (u_fab_request.desc_limit[27] to the scan input of u_fab_return.ret_read_addr[22]) |
 | command-select loop in one ctl_clk cycle | met | +0.212 ns at slow (`make loop-report`, on sign-off's parasitics), no hold cell on it |
-| clock insertion and skew per domain, SRAM pins included | 2.7 ns and 0.6 ns | slow, func: ctl_clk 2.223 / 0.415, fab_clk 2.339 / 0.437, io_clk 1.848 / 0.075 ns; shift: scan_clk 2.483 / 0.514 ns (1.631 / 0.364 at typical), from `make clock-report` |
+| clock insertion and skew per domain, SRAM pins included | 2.7 ns and 0.6 ns | slow, func: ctl_clk 2.223 / 0.415, fab_clk 2.342 / 0.436, io_clk 1.849 / 0.072 ns; shift: scan_clk 2.487 / 0.518 ns (1.634 / 0.367 at typical), from `make clock-report` |
 | clock-pin slew at typical | at most 150 ps | 78.4 ps at worst (sign-off's clocks check) |
-| SRAM clock pins at the register mean | within 0.1 ns (plan, R19) | -0.111 to +0.204 ns from the ctl_clk mean, -0.026 to +0.236 ns from the fab_clk mean, at slow; a miss, listed in `signoff/pending` |
-| slew, capacitance, fanout, port buffers | within limits | none over (worst SRAM input 0.504 ns against 0.595 at slow); every switching port buffered |
+| SRAM clock pins at the register mean | within 0.1 ns (plan, R19) | -0.110 to +0.208 ns from the ctl_clk mean, -0.029 to +0.236 ns from the fab_clk mean, at slow; a miss, listed in `signoff/pending` |
+| slew, capacitance, fanout, port buffers | within limits | none over (worst SRAM input 0.503 ns against 0.595 at slow); every switching port buffered |
 | hold buffers | under 8% of standard-cell area | 1.00% (762 cells), `make hold-report` |
-| static IR drop | under 3% per rail | VDD 0.176%, VSS 0.262%, fed over every TopMetal1 pin shape |
+| static IR drop | under 3% per rail | VDD 0.177%, VSS 0.262%, fed over every TopMetal1 pin shape |
 | routing, DRC, LVS | clean | no router violation, no open or short; drc (862 rules) and lvs pass (the SRAMs as black boxes, density not checked by sign-off) |
-| antennas | none | none by sign-off's check; with the SRAMs' own wire counted and a diode or driver protecting a gate only through the metals that join it (`make antenna-check`), no SRAM net over 200 and one net of the block's logic at 201 on Metal4 (u_fab_return.capture_data[43]), a miss listed as `antenna_check` in `signoff/pending`; a rebuild of 1a88767 had 8 nets over, up to 265 on Metal3 at u_return_ram0 |
+| antennas | none | none by sign-off's check, and none by `make antenna-check`, which counts the SRAMs' own wire and gates and a diode or driver only through the metals that join it; with the deck's limit lowered to 150 for a trial, the worst gate is at 191 on Metal2 and the worst SRAM gate at 160 on Metal4 (runs/signoff-15); a rebuild of 1a88767 had 8 nets over 200, up to 265 on Metal3 at u_return_ram0 |
 | scan | 16 chains flushed on the final netlist | 16 of 16, 8,393 flops (`make scan-sim`) |
 | no control output unknown after reset | none | none (`make xcheck`) |
 | configuration shadow never loaded while fab_rst_n is low | proof | proved by k-induction, and the proof fails on the decoded enable (`make config-shadow-proof`) |
 | equivalence | final netlist equal to the RTL's synthesis | equiv and rtl pass |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all read back (`make handoff` from signoff-13's final database, about 8 min): GDS of 2715.84 x 1099.98 um with the eight SRAM layouts, LEF with 1,720 signal pins (Metal2 1,126, Metal3 594) and TopMetal1 supply pins (VDD 105, VSS 108), six Liberty models, each written in a session of its own (func 2,424 arcs, shift 2,468; mean clock to output at slow, typical and fast 2.857, 1.845 and 1.267 ns in func), netlists with and without supplies (73,791 instances), SPEF at three corners (74,456 nets annotated), SDC of both modes |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each read back | all read back (`make handoff` from signoff-15's final database): GDS of 2715.84 x 1099.98 um with the eight SRAM layouts, LEF with 1,720 signal pins (Metal2 1,126, Metal3 594) and TopMetal1 supply pins (VDD 105, VSS 108), six Liberty models, each written in a session of its own (func 2,424 arcs, shift 2,468; mean clock to output at slow, typical and fast 2.852, 1.841 and 1.264 ns in func), netlists with and without supplies (76,496 instances), SPEF at three corners (74,451 nets annotated), SDC of both modes |
 
 ## Closed and open
 
 Closed:
 
-- The specification, the interface document and the integration notes, whose figures come from signoff-13's final database, its sign-off run and the project's checks on that database. The interface gives the behaviour of the read path, the bank timer, the fab reset and the error counts, the lowest value of each timing field, and the flow-control figures.
+- The specification, the interface document and the integration notes, whose figures come from signoff-15's final database, its sign-off run and the project's checks on that database. The interface gives the behaviour of the read path, the bank timer, the fab reset and the error counts, the lowest value of each timing field, and the flow-control figures.
 - Two Murphi models of request ordering across classes, the merge buffer and scrub (`make model`, outside CI), each shown to fail on planted faults (`make model-faults`).
 - The whole RTL at full size, one module per file, with the eight SRAMs, clock gates, clock muxes and synchronizers behind wrappers, and revision 1.1's register rule.
 - Read data with a PHY read latency from 4 to 16 phases, different for each read: the read path keeps a burst that starts in the cycle that ends the previous one, and the scheduler credits the two decoded-line slots from the latest arrival against the earliest (streams, at latencies alternating 16 and 10 phases and random latencies from 4 to 16).
@@ -74,24 +72,24 @@ Closed:
 - Each repair reverted, and each case of the ERR_COUNT rule, is a `[[fault]]` of `signoff/keady_dmc.toml` that must fail the bench, and sign-off's faults check passed 12 of 12.
 - The func SDC's comment on the reset bounds says that they reach only the two synchronizer flops of each reset.
 - The flow takes rebuffer chains out after every repair, at placement, with the trees built and at global route, with one procedure (`flow/rebuffer_chains.tcl`), and balances early sinks to at most 0.4 ns after each clock's mean. Global placement runs at a step coefficient of 1.04 and without its routability mode.
-- The flow puts an antenna diode at every SRAM input and beside every gate that an SRAM output drives (`flow/macro_diodes.tcl`), and `make antenna-check` judges the final GDS with the SRAMs' own wire and gates; its cases (`make antenna-check-cases`, in CI and `make signoff`) fail a bare wire at an SRAM input and pass the same wire with a diode, and on a rebuild of 1a88767 the check failed on 8 nets (runs/signoff-14).
-- The layout and sign-off of release 1.4 in signoff-13, of release 1.3 in signoff-12, of release 1.2 in signoff-11, and of release 1.1 (runs/release-1.1-2).
+- The flow puts an antenna diode at every SRAM input and beside every gate that an SRAM output drives (`flow/macro_diodes.tcl`), and after detailed routing beside every gate within 10% of a cumulative limit by OpenROAD's check (`flow/antenna_margin.tcl`). `make antenna-check` judges the final GDS with the SRAMs' own wire and gates, names each gate over the limit by its instance, and passed on signoff-15. Its cases (`make antenna-check-cases`, in CI and `make signoff`) fail a bare wire at an SRAM input and pass the same wire with a diode, and on a rebuild of 1a88767 the check failed on 8 nets (runs/signoff-14).
+- The layout and sign-off of release 1.5 in signoff-15, of release 1.4 in signoff-13, of release 1.3 in signoff-12, of release 1.2 in signoff-11, and of release 1.1 (runs/release-1.1-2).
 - CI (`bash .ci/run`): sign-off's lock, design, bench, coverage and mutants checks beside the flow through placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; sign-off's early checks on the placed database; sign-off's structure, size and crossings checks on the placed netlist; the floorplan check; and the placed slack of each clock and of the select loop against 5% of the period; and the antenna check's cases. CI passed at 2856b72 (the signoff-14 record) in a clean clone with an empty HOME: 7 passed, the antenna cases among them, none listed, 0 failed, in 27 min.
 
 Open:
 
-- The layout with the antenna diodes (signoff-14) is signed off by the sign-off command but not released, because of the antenna miss below, and the integration notes still give signoff-13's figures.
-- Antennas with the macros' own wire counted (`make antenna-check`, runs/signoff-14): every SRAM input and every gate that an SRAM output drives is within the limit, and one net of the block's logic, at two gates of u_fab_return.capture_data[43], is at 201 on Metal4 against 200 (`antenna_check` in `signoff/pending`). OpenROAD's antenna check, from which the flow repairs, finds nothing on it. The check names a standard-cell gate only by its cell and place, since the GDS and DEF origins of a cell differ, and credits a gate to the first instance that overlaps it, which can be a via cell.
+- signoff-15 was not built from an empty build folder: its stages up to routing are signoff-14's, equal by content, and its ECO and final stages and checks ran on them. Detailed routing is not repeatable to the via between builds, so a build from an empty folder can put the margin diodes on other nets.
+- The antenna margin of 10% rests on a gap of up to 2.5% between the kit's deck and OpenROAD, measured on one layout (signoff-14) at the gates that both read at 150 or more. One gate is left within the margin in signoff-15, the scan input of u_queue_head.g_class_sync[0].g_bit[1].u_desc_head_sync.sync_stages[2] at 191 on Metal2 by the deck, since the router joined its diode above Metal2.
 - At power-up both resets must be held low together (F2), as the interface requires.
 - The size target of about 30,000 cells is missed by 56% (see Targets and results).
-- The SRAM clock pins of ctl_clk land from 0.131 ns before to 0.182 ns after the register mean and those of fab_clk up to 0.207 ns after it, against the plan's 0.1 ns (R19, `signoff/pending`). Skew and hold with these pins included are met.
+- The SRAM clock pins of ctl_clk land from 0.110 ns before to 0.208 ns after the register mean and those of fab_clk up to 0.236 ns after it, at slow in signoff-15, against the plan's 0.1 ns (R19, `signoff/pending`). Skew and hold with these pins included are met.
 - Clock nets are routed on the default rule (`signoff/pending`).
 - Mutant survivors of the current draw: `!config_valid` stuck at 0 in the configuration apply, in control logic, which is equivalent by reasoning (not by proof), since while no copy is valid DRAM initialization has not finished and the scheduler is idle, so the copy is allowed anyway; an inverted SRAM write clock, which no zero-delay simulation can see; the configuration request synchronizer without reset, which a reset of the minimum length flushes; init_done stuck at 1 in refresh_due, which is equivalent since the refresh credit stays 0 before initialization; and config_start inverted in the CONFIG_BUSY term, which the other terms of CONFIG_BUSY cover except when a ctl reset meets a write in one cycle.
 - `make regs-clear-check` reads the RTL. The final netlist is held equal to the RTL by sign-off's equivalence check, which compares function, not structure.
 - Errors found after the last status renewal before a ctl reset are not counted, as the interface says.
 - With MERGE_DEPTH 6, which the plan allows and checks at 2 only, the partial run fails with 11 scoreboard errors (a DRAM write of line 0x003adf1 that no pending write predicts), on every RTL it was run on, the current one included (streams passes there). The cause has not been looked for. MERGE_DEPTH 2 is the configuration that is built and signed off.
 - With the copy taken only where no window can be chosen, a copy that arrives in the cycle that chooses a window waits for that window's busy count, and no window starts meanwhile (about 90 DRAM clocks in the bench). No check bounds this delay. The bench cannot see from its ports whether a TRCD round reached that cycle; that the swept rounds reach it was seen only in a scratch copy of the bench.
-- Weaknesses: hold at fast has 0.027 ns of margin in func at an SRAM data input (u_desc_ram0 A_DIN[28]), 0.029 ns at a DFI output (dfi_wrdata[194]) and 0.056 ns in shift (signoff-14); the ECO stage has no rebuffer-chain removal; late tree leaves beyond a clock's reference are left to the ECO stage; detailed routing is not repeatable to the via between builds at different commits; the loop scripts count every path into a scheduler register as the loop.
+- Weaknesses: hold at fast has 0.027 ns of margin in func at an SRAM data input (u_desc_ram0 A_DIN[28]), 0.029 ns at a DFI output (dfi_wrdata[194]) and 0.057 ns in shift (signoff-15); the ECO stage has no rebuffer-chain removal; late tree leaves beyond a clock's reference are left to the ECO stage; detailed routing is not repeatable to the via between builds at different commits; the loop scripts count every path into a scheduler register as the loop.
 
 ## Use
 
@@ -108,7 +106,7 @@ The tools are those of the machine image: `signoff`, OpenROAD and ORFS (`$FLOW_H
 | `make place-report`, `make place-image` | placed timing per clock and mode, and the placement picture (needs xvfb) |
 | `make check-floorplan` | floorplan, macro, pin, layer and scan-chain targets on the placed database |
 | `make check-place-timing` | placed setup slack of each clock and of the command-select loop against 5% of the period |
-| `make cts`, `make route`, `make eco`, `make final` | clock trees with repair, global and detailed routing with repair and fill, the ECO stage on the routed database (port buffers, late clock leaves, shift balance, SRAM clock taps and repair), and the final database and GDS |
+| `make cts`, `make route`, `make eco`, `make final` | clock trees with repair, global and detailed routing with repair and fill, the ECO stage on the routed database (port buffers, late clock leaves, shift balance, SRAM clock taps, repair and antenna diodes), and the final database and GDS |
 | `make signoff` | the design from a clean build to GDS, sign-off (recorded in `runs/signoff.csv`) and the project's checks below; several hours |
 | `make scan-sim`, `make scan-sim-bad` | shift simulation of the final netlist through all 16 chains, and the same on a netlist broken on purpose |
 | `make xcheck`, `make xcheck-bad` | four-state Icarus simulation: no control output unknown after reset, and the same with ctl_rst_n never asserted |
@@ -117,7 +115,7 @@ The tools are those of the machine image: `signoff`, OpenROAD and ORFS (`$FLOW_H
 | `make loop-report`, `make loop-report-bad` | setup slack of the command-select loop on the routed database at the slow corner in both modes, with the hold cells on its paths, and the same with delay cells added to the loop |
 | `make config-shadow-proof` | k-induction proof that no fab_clk edge with fab_rst_n low loads the configuration shadow, and its bad case with the load enable decoded from the copy state |
 | `make regs-clear-check` | structural check of the RTL that the fab reset reaches CTRL, TIMING0 to TIMING2, INIT and SCRUB only through flops, and its bad case with the clear select formed from the fab reset |
-| `make antenna-check`, `make antenna-check-cases` | the final GDS judged by a stricter copy of the kit's antenna deck, with the SRAMs' own wire and gates and with a diode or driver protecting a gate only through the metals that join it (about 40 min, beside sign-off in `make signoff`), and the same check on an SRAM with a bare 200 um wire at one input, which must fail, and with a diode joined to that wire, which must pass |
+| `make antenna-check`, `make antenna-check-cases` | the final GDS judged by a stricter copy of the kit's antenna deck, with the SRAMs' own wire and gates and with a diode or driver protecting a gate only through the metals that join it (23 min at 4 threads in signoff-15, beside sign-off in `make signoff`), and the same check on an SRAM with a bare 200 um wire at one input, which must fail, and with a diode joined to that wire, which must pass |
 | `make check-floorplan-final` | the floorplan check on the final database |
 | `make handoff`, `make handoff-bad` | the views for the chip in `build/handoff` from the final database (GDS, LEF, Liberty per corner and mode, netlists, SPEF, SDC), each read back, and the read-back of a damaged copy |
 | `make select-equivalence` | the k-induction proof that the flag-based select loop equals the scheduler of b39f5e0 with the same slot, mode-register and configuration-copy repairs, and its bad case |
