@@ -67,7 +67,7 @@ The project's checks and sign-off
     SIGNOFF PASS keady_dmc: 30 passed; not applicable: frozen, rebuilt, levels, record
     make signoff: every step passed
 
-Sign-off ran in about 60 min, and the mutants check caught 26 of 30 and 19 of 20 in control logic, with the survivors of signoff-14, and the faults check 12 of 12.
+Sign-off ran in about 55 min, and the mutants check caught 26 of 30 and 19 of 20 in control logic, with the survivors of signoff-14, and the faults check 12 of 12.
 
 =================================  ==================================  ==================================
 figure                             signoff-14                          signoff-15

@@ -74,7 +74,7 @@ Closed:
 - The flow takes rebuffer chains out after every repair, at placement, with the trees built and at global route, with one procedure (`flow/rebuffer_chains.tcl`), and balances early sinks to at most 0.4 ns after each clock's mean. Global placement runs at a step coefficient of 1.04 and without its routability mode.
 - The flow puts an antenna diode at every SRAM input and beside every gate that an SRAM output drives (`flow/macro_diodes.tcl`), and after detailed routing beside every gate within 10% of a cumulative limit by OpenROAD's check (`flow/antenna_margin.tcl`). `make antenna-check` judges the final GDS with the SRAMs' own wire and gates, names each gate over the limit by its instance, and passed on signoff-15. Its cases (`make antenna-check-cases`, in CI and `make signoff`) fail a bare wire at an SRAM input and pass the same wire with a diode, and on a rebuild of 1a88767 the check failed on 8 nets (runs/signoff-14).
 - The layout and sign-off of release 1.5 in signoff-15, of release 1.4 in signoff-13, of release 1.3 in signoff-12, of release 1.2 in signoff-11, and of release 1.1 (runs/release-1.1-2).
-- CI (`bash .ci/run`): sign-off's lock, design, bench, coverage and mutants checks beside the flow through placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; sign-off's early checks on the placed database; sign-off's structure, size and crossings checks on the placed netlist; the floorplan check; and the placed slack of each clock and of the select loop against 5% of the period; and the antenna check's cases. CI passed at 2856b72 (the signoff-14 record) in a clean clone with an empty HOME: 7 passed, the antenna cases among them, none listed, 0 failed, in 27 min.
+- CI (`bash .ci/run`): sign-off's lock, design, bench, coverage and mutants checks beside the flow through placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; sign-off's early checks on the placed database; sign-off's structure, size and crossings checks on the placed netlist; the floorplan check; and the placed slack of each clock and of the select loop against 5% of the period; and the antenna check's cases. CI passed at f698f82 (the release 1.5 README) in a clean clone with an empty HOME: 7 passed, the antenna cases among them, none listed, 0 failed, in 27 min.
 
 Open:
 
